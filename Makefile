@@ -38,7 +38,7 @@ SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc
 
 .PHONY: all platform synth floorplan place cts grt route gds views flow \
         bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
-        bench-generators reset-xcheck cases clean FORCE
+        bench-generators reset-xcheck cases clean power-sources FORCE
 
 all: gds views
 
@@ -109,8 +109,14 @@ grt: $(RESULTS)/6_2_grt.odb
 route: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
-views: $(RESULTS)/6_final.gds $(STAMPS)/views
-	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(RESULTS)_views.log
+# One session a corner, so that no view takes another corner's delays
+$(RESULTS)/views/percale_cfr.gds: $(RESULTS)/6_final.gds $(STAMPS)/views
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(RESULTS)_views_$$corner.log; \
+	done
+	cp $(RESULTS)/6_final.gds $@
+
+views: $(RESULTS)/views/percale_cfr.gds
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -135,7 +141,7 @@ reset-xcheck:
 ci: ci-signoff ci-flow ci-early ci-checks
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-flow: place
 
@@ -152,7 +158,12 @@ ci-checks: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-own-checks: gds
+# The feed points in the sign-off configuration must match the built grid.
+power-sources: $(RESULTS)/4_pdn.odb
+	DATABASE=$< SOURCES=build/percale_cfr.power.toml $(OPENROAD) scripts/power_sources.tcl
+	diff build/percale_cfr.power.toml signoff/percale_cfr.power.toml
+
+own-checks: gds power-sources
 	python3 scripts/cell_count.py $(SYNTH_NETLIST)
 	scripts/reset_xcheck.sh
 	scripts/bench_generators.sh

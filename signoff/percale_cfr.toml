@@ -2,7 +2,7 @@
 # percale_cfr.toml    Sign-off configuration of the block
 # ============================================================================
 
-include  = "signoff/percale_cfr.limits.toml"
+include  = ["signoff/percale_cfr.limits.toml", "signoff/percale_cfr.power.toml"]
 design   = "design.json"
 patience = 4
 
@@ -10,9 +10,13 @@ patience = 4
 # Files
 # ----------------------------------------------------------------------------
 
+# An earlier stage's database can stand in while working: -D stage=5_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/results/sky130hd/percale_cfr/base/1_2_yosys.v"
-odb   = "build/percale_cfr/6_final.odb"
+odb   = "build/percale_cfr/$stage.odb"
 gds   = "build/percale_cfr/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -94,3 +98,51 @@ input_ns = [0.0, 16.0]
 name      = "ring_out_*"
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Each raw reset asserts at once and is released through two flip-flops of
+# its own domain. Test mode bypasses the synchronizers, so the entries hold
+# for the functional mode only.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.release1", "u_reset.release2"]
+modes  = ["func"]
+reason = "rst_n released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.release1", "u_ring_reset.release2"]
+modes  = ["func"]
+reason = "ring_rst_n released through the ring_clk reset synchronizer"
+
+# Each domain sees the other's synchronized reset through a two-stage
+# synchronizer of its own.
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.release2", "u_ring_reset.release2"]
+modes  = ["func"]
+reason = "synchronized reset of one domain into a synchronizer of the other"
+
+# Request and acknowledge of the ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge", "u_ring.request"]
+reason = "four-phase handshake levels, each held until the other side answers"
+
+# Request fields are held from before the request rises until the
+# acknowledge is seen, and the response fields from before the acknowledge
+# rises until the request falls.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.request_write", "u_ring.request_addr", "u_ring.request_wdata"]
+reason = "request fields, taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_refused", "u_regs.response_rdata"]
+reason = "response fields, taken once the synchronized acknowledge is seen"
