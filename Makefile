@@ -38,7 +38,7 @@ SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc
 
 .PHONY: all platform synth floorplan place cts grt route gds views flow \
         bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
-        bench-generators reset-xcheck cases clean power-sources FORCE
+        bench-generators reset-xcheck cases clean power-sources scan-shift FORCE
 
 all: gds views
 
@@ -90,7 +90,10 @@ $(RESULTS)/4_pdn.odb: $(RESULTS)/3_scan.odb $(STAMPS)/pdn
 $(RESULTS)/5_place.odb: $(RESULTS)/4_pdn.odb $(STAMPS)/place $(STAMPS)/scan_stitch
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(RESULTS)_place.log
 
-$(RESULTS)/6_1_cts.odb: $(RESULTS)/5_place.odb $(STAMPS)/cts
+$(RESULTS)/5_2_macro_buffers.odb: $(RESULTS)/5_place.odb $(STAMPS)/macro_buffers
+	$(OPENROAD) flow/scripts/macro_buffers.tcl 2>&1 | tee $(RESULTS)_macro_buffers.log
+
+$(RESULTS)/6_1_cts.odb: $(RESULTS)/5_2_macro_buffers.odb $(STAMPS)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(RESULTS)_cts.log
 
 $(RESULTS)/6_2_grt.odb: $(RESULTS)/6_1_cts.odb $(STAMPS)/grt
@@ -128,6 +131,9 @@ cases:
 bench:
 	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
+scan-shift: place
+	scripts/scan_shift.sh $(RESULTS)/5_place.odb
+
 bench-generators:
 	scripts/bench_generators.sh
 
@@ -153,6 +159,7 @@ ci-checks: place
 	python3 model/halfband_design.py
 	scripts/reset_xcheck.sh
 	$(OPENROAD) scripts/check_floorplan.tcl
+	scripts/scan_shift.sh $(RESULTS)/5_place.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -163,9 +170,14 @@ power-sources: $(RESULTS)/4_pdn.odb
 	DATABASE=$< SOURCES=build/percale_cfr.power.toml $(OPENROAD) scripts/power_sources.tcl
 	diff build/percale_cfr.power.toml signoff/percale_cfr.power.toml
 
-own-checks: gds power-sources
-	python3 scripts/cell_count.py $(SYNTH_NETLIST)
-	scripts/reset_xcheck.sh
+# Checks that the sign-off command does not make, on the final layout
+own-checks: gds views power-sources
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb
+	python3 scripts/cell_count.py $(RESULTS)/views/percale_cfr.v --json build/final_cell_count.json
+	scripts/reset_xcheck.sh $(RESULTS)/views/percale_cfr.v
+	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	SPEF_SS=$(RESULTS)/views/percale_cfr_ss.spef SPEF_FF=$(RESULTS)/views/percale_cfr_ff.spef \
+	  $(OPENROAD) scripts/clock_figures.tcl
 	scripts/bench_generators.sh
 
 signoff: gds views own-checks

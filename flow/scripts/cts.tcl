@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage 5_place
+open_stage 5_2_macro_buffers
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
