@@ -36,7 +36,7 @@ RTL           := $(shell python3 -c "import json; print(' '.join(json.load(open(
 BENCH         := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc flow/constraints/percale_cfr_shift.sdc
 
-.PHONY: all platform synth floorplan place cts grt route gds views flow \
+.PHONY: all platform synth floorplan place cts grt antenna route gds views flow \
         bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
         bench-generators reset-xcheck cases clean power-sources scan-shift FORCE
 
@@ -99,7 +99,10 @@ $(RESULTS)/6_1_cts.odb: $(RESULTS)/5_2_macro_buffers.odb $(STAMPS)/cts
 $(RESULTS)/6_2_grt.odb: $(RESULTS)/6_1_cts.odb $(STAMPS)/grt
 	$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(RESULTS)_grt.log
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_2_grt.odb $(STAMPS)/route
+$(RESULTS)/6_3_antenna.odb: $(RESULTS)/6_2_grt.odb $(STAMPS)/antenna
+	$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(RESULTS)_antenna.log
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_3_antenna.odb $(STAMPS)/route
 	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/route.tcl 2>&1 | tee $(RESULTS)_route.log
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/finish
@@ -109,6 +112,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/6_1_cts.odb
 grt: $(RESULTS)/6_2_grt.odb
+antenna: $(RESULTS)/6_3_antenna.odb
 route: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 

@@ -9,13 +9,14 @@ set picture  [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "do
 
 read_db $database
 
-# Macros with the placement density of the cells, which are too small to
-# draw one by one at this size
+# Routed wires with the macros. The supply grid would hide the signal
+# layers, so it is left out.
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Layers/met5" visible false
+gui::set_display_controls "Layers/via4" visible false
 
 set die [[ord::get_db_block] getDieArea]
 save_image -width 600 \

@@ -10,14 +10,16 @@ patience = 4
 # Files
 # ----------------------------------------------------------------------------
 
-# An earlier stage's database can stand in while working: -D stage=5_place
+# An earlier stage or a trial folder can stand in while working:
+# -D stage=5_place, -D results=build/trial
 [vars]
-stage = "6_final"
+results = "build/percale_cfr"
+stage   = "6_final"
 
 [files]
 synth = "build/synth/results/sky130hd/percale_cfr/base/1_2_yosys.v"
-odb   = "build/percale_cfr/$stage.odb"
-gds   = "build/percale_cfr/6_final.gds"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

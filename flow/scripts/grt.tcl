@@ -1,5 +1,5 @@
 # ============================================================================
-# grt.tcl    Global route, repair and antenna diodes
+# grt.tcl    Global route and timing repair
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -42,9 +42,8 @@ set hold_margin  [setting HOLD_MARGIN      0.10]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The margins leave room for the antenna diodes that are added later
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 
 global_route -start_incremental
 detailed_placement
@@ -59,27 +58,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $reports_dir/congestion_grt_repaired.rpt
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-repair_antennas -iterations 5 -ratio_margin 30
-
-# The diodes load their nets, so slew, setup and hold are repaired again
-# with them in place.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $reports_dir/congestion_grt_final.rpt
-
 check_placement -verbose
-puts "grt antennas [check_antennas -report_file $reports_dir/antenna_grt.rpt]"
 
 # ----------------------------------------------------------------------------
 # Figures

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 6_2_grt
+open_stage 6_3_antenna
 set_thread_count [setting ROUTE_THREADS 8]
 
 # ----------------------------------------------------------------------------

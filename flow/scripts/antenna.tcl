@@ -1,0 +1,84 @@
+# ============================================================================
+# antenna.tcl    Antenna diodes and repair with them in place
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_stage 6_2_grt
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The same resources as the global route stage, which is routed again here
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1      0.45
+set_global_routing_layer_adjustment met2      0.35
+set_global_routing_layer_adjustment met3-met4 0.10
+
+pin_access
+global_route -congestion_iterations 30 -allow_congestion
+puts "antenna: [check_antennas] nets before repair"
+
+# ----------------------------------------------------------------------------
+# Diodes
+# ----------------------------------------------------------------------------
+
+# The short nets at the SRAM pins are dont_touch, which the diode insertion
+# refuses, so the flag is lifted around it.
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+      lappend sram_nets [$net getName]
+    }
+  }
+}
+unset_dont_touch [get_nets $sram_nets]
+repair_antennas -iterations 5 -ratio_margin 30
+set_dont_touch [get_nets $sram_nets]
+
+# ----------------------------------------------------------------------------
+# Repair with the diodes
+# ----------------------------------------------------------------------------
+
+# The diodes load their nets, so slew, setup and hold are repaired again.
+set setup_margin [setting GRT_SETUP_MARGIN 0.15]
+set hold_margin  [setting HOLD_MARGIN      0.10]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold  -hold_margin  $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $reports_dir/congestion_antenna.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+puts "antenna: [check_antennas -report_file $reports_dir/antenna_grt.rpt] nets after repair"
+estimate_parasitics -global_routing
+puts [format "antenna setup ss  wns %.3f tns %.3f" \
+  [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]]]
+puts [format "antenna hold  ff  wns %.3f tns %.3f" \
+  [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -scenes ss -path_delay max -group_path_count 500 -format end \
+  > $reports_dir/timing_antenna_setup.rpt
+report_checks -scenes ff -path_delay min -group_path_count 500 -format end \
+  > $reports_dir/timing_antenna_hold.rpt
+
+save_stage 6_3_antenna
