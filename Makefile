@@ -38,7 +38,7 @@ SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc
 
 .PHONY: all platform synth floorplan place cts grt antenna route gds views flow \
         bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
-        bench-generators reset-xcheck cases clean power-sources scan-shift FORCE
+        bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures FORCE
 
 all: gds views
 
@@ -137,6 +137,12 @@ bench:
 
 scan-shift: place
 	scripts/scan_shift.sh $(RESULTS)/5_place.odb
+
+# Requirement 4 and 5 figures on the final layout (not in CI)
+rc-figures: route
+	tclsh scripts/rc_fit.tcl
+	tclsh scripts/stage_drift.tcl
+	tclsh scripts/rc_correlation.tcl
 
 bench-generators:
 	scripts/bench_generators.sh
