@@ -76,3 +76,12 @@ without the SRAMs.
      - 0
      - 0 router markers, 5 antenna
      - not measured
+   * - r07
+     - 2953d01
+     - full pass: route, GDS, sign-off in both modes
+     - +0.440 extracted
+     - 0
+     - +0.072 extracted
+     - 0
+     - 0 router markers, 0 DRC, LVS clean, 1 antenna
+     - 696,668 placed

@@ -8,45 +8,53 @@ by two, mixed to their offsets by their own NCOs and summed into a
 pulses from the composite's peaks. The block runs at 83.33 MHz with seven
 SRAMs, and is configured over a 25 MHz register ring.
 
-![Placed block after the clock tree: seven SRAMs in two rows, cell density in the street between them](doc/layout.png)
+![Routed block: seven SRAMs in two rows, signal wiring on met1 to met4 in the street between them](doc/layout.png)
 
-The picture is the database after the clock tree of run r03 (placement density of the cells, SRAMs in red).
+The picture is the routed layout of run r07 (met1 to met4 and the SRAMs; the
+met5 grid is hidden).
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through the clock tree are in place, and the figures
-below come from commit `dcca3de` (runs r01 to r03 in `runs/`) and, for
-the repeated placement on the fixed floorplan, commit `bdc5c18` (run r04).
+The block is **not signed off**. The first full pass to GDS (run r07, flow
+of commit `2953d01`, RTL as frozen) ran the whole sign-off command in both
+modes at all three corners: 27 checks pass, and electrical, antenna and
+record fail. The open items are listed in `signoff/pending`.
 
-Closed:
-- Function and its goals: `signoff run --only lock,design,bench` passes with
-  twelve runs, and the workload gives 4 cycles per output, a latency of
-  1,161 cycles with zero spread, and 24 cycles from peak to pulse. The same
-  bench passes at 2 and 4 generators (`make bench-generators`).
-- Mutants 29 of 30 over all modules and 20 of 20 in control logic; line and
-  branch coverage passes.
-- Synthesis at 70,062 logic cells, under the size ceiling of 76,050, with
-  every instance on the production cell list.
-- Early sign-off of the placed database (constraints, exceptions, taps):
-  partial with every check that it runs passing.
-- Placed timing on the designed floorplan: setup +0.118 ns at ss and hold
-  +0.050 ns at ff, with every item of the floorplan check passing (r04).
-  On the earlier floorplan, after the clock tree: +0.334 ns and +0.052 ns
-  (r03).
+RTL freeze: the RTL, testbench and `design.json` are frozen as of commit
+`be7efb6`, and the freeze is declared with run r07. The outline measured on
+that layout is a die of 2,913.18 x 1,466.08 um and a core of
+2,892.94 x 1,444.32 um. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+Closed (run r07 unless named):
+- Timing in both modes at ss, tt and ff with extracted parasitics: worst
+  setup +0.440 ns (func, ss), worst hold +0.072 ns (ff), TNS 0.
+- Routing (0 router markers), KLayout DRC (0), LVS (SRAMs as black boxes),
+  static IR drop 0.27% per rail, power 104.4 mW, clocks, constraints,
+  exceptions, crossings in the functional mode, gate simulation from random
+  starts, equivalence with synthesis and with the RTL.
+- Function and goals: 4 cycles per output, latency 1,161 cycles with zero
+  spread, 24 cycles from peak to pulse; mutants 29 of 30 and 20 of 20;
+  coverage 99.8% of lines and 99.0% of branches (now in CI).
+- Scan: nine chains stitched by placement (8 on `clk` of at most 817
+  flip-flops, 1 on `ring_clk` of 191); the project's shift simulation flushes
+  every chain of the final netlist.
+- Every instance of the final netlist is on the production cell list.
 
 Open:
-- Global route (r05) left setup at -0.044 ns (TNS -0.101 ns) at ss after
-  repair, 20 antenna nets and 6 overflowing gcells. A detailed route of the
-  same placement (r06) has 0 router markers and 5 antenna violations on SRAM
-  pins, with extracted setup +0.26 ns at ss and hold +0.01 ns at ff. The full
-  sign-off has not run, so sign-off slack, DRC, LVS, power and IR drop are
-  not measured.
+- Electrical: 1,644 slew misses at ss (SRAM inputs and nets loaded by antenna
+  diodes) and 8 SRAM outputs over their 27.56 fF limit; antenna: one SRAM
+  input net. The flow after r07 buffers every SRAM signal pin and repairs
+  again after the diodes. That flow has run through the antenna stage only,
+  and its routed layout has not been signed off.
+- `runs/signoff.csv` has no row yet.
+- Requirement 4 (RC correlation) is not met: 37.9% of nets within 10%
+  against 90%, and 6 of 500 endpoints within 0.6 ns. Requirement 5 (stage
+  guard bands) is not met: the guard bands derived from r07's drift are not
+  in the flow yet. Both are in r07's record.
+- The shift mode is not searched by the sign-off command's crossing check
+  (it reports that shift only shifts chains).
 - The block is 72,303 cells against the planned 38,000 (r01).
-- The clock tree's skew on `clk` is 0.69 ns at ss, from the clock gates'
-  branches (r03).
-- RC correlation and the stage guard bands (requirements 4 and 5) are not
-  fitted yet. The per-layer R and C are the kit's starting values.
 
 ## Targets and results
 
@@ -55,18 +63,21 @@ figure and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 12.0 ns, slack >= 0 | +0.334 ns after the clock tree, ideal wires estimated | r03 |
-| Hold at ff 1.95 V -40 C | slack >= 0 | +0.052 ns after the clock tree | r03 |
-| Latency | constant, at most 1,200 cycles | 1,161 cycles, spread 0 | bench |
-| Throughput | one sample every 4 cycles | 4 | bench |
-| Peak to first pulse sample | at most 24 cycles | 24, at 2, 3 and 4 generators | bench |
+| Main clock, setup at ss 1.60 V 100 C | 12.0 ns, slack >= 0 | +0.440 ns, TNS 0, extracted | r07 |
+| Hold at ff 1.95 V -40 C | slack >= 0 | +0.072 ns | r07 |
+| Ring clock 25 MHz, scan shift 25 MHz | slack >= 0 | ring_clk +19.85 ns, shift mode +5.02 ns setup at ss | r07 |
+| Latency | constant, at most 1,200 cycles | 1,161 cycles, spread 0 | r07 |
+| Throughput | one sample every 4 cycles | 4 | r07 |
+| Peak to first pulse sample | at most 24 cycles | 24, at 2, 3 and 4 generators | r07, bench |
 | Size | 38,000 cells planned, ceiling 76,050 logic | 70,062 logic, 72,303 in all | r01 |
-| Starting utilization | 46% | 46.00%, 51% after placement | r04 |
-| Outline | 2:1 | 2,892.9 x 1,444.3 um core (2.003) | r04 |
-| Scan | full scan, chains by clock | 8 chains on `clk` of at most 817, 1 on `ring_clk` of 191 | r04 |
-| Signal layers | met1 to met4 | set in the flow; not routed | |
-| Static IR drop | within 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Starting utilization | 46% | 46.00% at the floorplan, 51.9% routed | r07 |
+| Outline | 2:1 | 2,892.94 x 1,444.32 um core (2.003) | r07 |
+| Scan | full scan, chains by clock | 8 chains on `clk` of at most 817, 1 on `ring_clk` of 191, all flushed | r07 |
+| Signal layers | met1 to met4 | met1 to met4, 0 router markers | r07 |
+| Static IR drop | within 3% per rail | 0.27% on vccd1 and on vssd1 | r07 |
+| DRC, LVS | clean | 0 DRC, LVS clean | r07 |
+| Antennas, electrical | clean | 1 antenna net; 1,644 slew and 8 capacitance misses | r07 |
+| RC correlation | 90% of nets within 10%; slack within 5% of period | 37.9%; 6 of 500 | r07 |
 
 ## Use
 
@@ -74,11 +85,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow from synthesis through placement, the early sign-off of the placed
-database, the model's own checks, the four-state reset simulation and the
-floorplan check. `make gds` builds the layout, `make views` the hand-off
-views and `make signoff` the whole sign-off.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow from synthesis through placement, the early sign-off of
+the placed database, the model's own checks, the four-state reset
+simulation, the floorplan check and the scan shift simulation of the placed
+database. `make gds` builds the layout, `make views` the hand-off views (GDS,
+abstract LEF, Liberty and SPEF at ss, tt and ff, each in its own session,
+netlist and SDC) and `make signoff` the layout, the views, the project's own
+checks on the final layout and the whole sign-off. `make rc-figures` gives
+the RC fit, the RC correlation and the stage drift.
 
 The project needs these tools on the path: the `signoff` command (the
 project's sign-off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
