@@ -125,7 +125,11 @@ are not in the flow yet.
 
 The project's own checks ran on this layout's final netlist and passed:
 the scan shift simulation of all nine chains (6,724 flip-flops, 310 s), the
-four-state reset simulation, and the production cell-list check. Their
+four-state reset simulation, the production cell-list check and the
+floorplan check (utilization 51.94% without fillers). On extracted
+parasitics ``clk`` has 0.635 ns of register skew at ss and the SRAM clock
+pins arrive 0.131 ns after the mean of the registers (0.064 ns at ff);
+``ring_clk`` has 0.071 ns of skew. Their
 output is in ``runs/reports/r07_own_checks.txt``. The hand-off views were
 written at ss, tt and ff, each in its own session; they are not compared
 with any committed copy.

@@ -120,10 +120,10 @@ check utilization {
     set name   [$master getName]
     if {[$master isBlock]} {
       continue
-    } elseif {$name eq $tap_cell || [$inst getSourceType] eq "DIST"} {
-      set part taps
     } elseif {$name in $filler_cells} {
       set part fillers
+    } elseif {$name eq $tap_cell || [$inst getSourceType] eq "DIST"} {
+      set part taps
     } elseif {[$inst getSourceType] eq "TIMING"} {
       set part repair
       foreach iterm [$inst getITerms] {
@@ -138,8 +138,11 @@ check utilization {
   }
   set total $srams
   set parts {}
+  # Filler cells hold no devices, so utilization leaves them out
   foreach part {netlist repair clock taps fillers} {
-    set total [expr {$total + $area($part)}]
+    if {$part ne "fillers"} {
+      set total [expr {$total + $area($part)}]
+    }
     lappend parts [format "%s %.0f" $part $area($part)]
   }
   set placed [expr {100.0 * $total / $core_area}]
