@@ -85,3 +85,12 @@ without the SRAMs.
      - 0
      - 0 router markers, 0 DRC, LVS clean, 1 antenna
      - 696,668 placed
+   * - r08
+     - f3f4d99
+     - route and sign-off without DRC and LVS
+     - +0.597 extracted
+     - 0
+     - +0.070 extracted
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS not run
+     - 714,350 placed

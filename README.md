@@ -16,9 +16,13 @@ met5 grid is hidden).
 ## Status
 
 The block is **not signed off**. The first full pass to GDS (run r07, flow
-of commit `2953d01`, RTL as frozen) ran the whole sign-off command in both
-modes at all three corners: 27 checks pass, and electrical, antenna and
-record fail. The open items are listed in `signoff/pending`.
+of commit `2953d01`) ran the whole sign-off command in both modes at all
+three corners: 27 checks passed, and electrical, antenna and record failed.
+The current flow (run r08, commit `f3f4d99`) buffers every SRAM pin and
+repairs after the antenna diodes. On its layout every check that ran passes
+except electrical (73 slew misses at ss, mostly on clock nets with diodes);
+DRC, LVS and the project's own checks have not run on it. The open items
+are listed in `signoff/pending`.
 
 RTL freeze: the RTL, testbench and `design.json` are frozen as of commit
 `be7efb6`, and the freeze is declared with run r07. The outline measured on
@@ -26,29 +30,30 @@ that layout is a die of 2,913.18 x 1,466.08 um and a core of
 2,892.94 x 1,444.32 um. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-Closed (run r07 unless named):
+Closed (runs r07 and r08):
 - Timing in both modes at ss, tt and ff with extracted parasitics: worst
-  setup +0.440 ns (func, ss), worst hold +0.072 ns (ff), TNS 0.
-- Routing (0 router markers), KLayout DRC (0), LVS (SRAMs as black boxes),
-  static IR drop 0.27% per rail, power 104.4 mW, clocks, constraints,
-  exceptions, crossings in the functional mode, gate simulation from random
-  starts, equivalence with synthesis and with the RTL.
+  setup +0.597 ns (func, ss), worst hold +0.070 ns (ff), TNS 0 (r08).
+- Routing (0 router markers) and antennas (0) (r08); KLayout DRC (0) and LVS
+  with the SRAMs as black boxes (r07); static IR drop 0.27% per rail, power
+  104.9 mW (r08); clocks, constraints, exceptions, crossings in the
+  functional mode, gate simulation from random starts, equivalence with
+  synthesis and with the RTL (r07 and r08).
 - Function and goals: 4 cycles per output, latency 1,161 cycles with zero
   spread, 24 cycles from peak to pulse; mutants 29 of 30 and 20 of 20;
   coverage 99.8% of lines and 99.0% of branches (now in CI).
 - Scan: nine chains stitched by placement (8 on `clk` of at most 817
   flip-flops, 1 on `ring_clk` of 191); the project's shift simulation flushes
-  every chain of the final netlist.
-- Every instance of the final netlist is on the production cell list.
+  every chain of r07's final netlist.
+- Every instance of r07's final netlist is on the production cell list.
 
 Open:
-- Electrical: 1,644 slew misses at ss (SRAM inputs and nets loaded by antenna
-  diodes) and 8 SRAM outputs over their 27.56 fF limit; antenna: one SRAM
-  input net. The flow after r07 buffers every SRAM signal pin and repairs
-  again after the diodes. That flow has run through the antenna stage only,
-  and its routed layout has not been signed off.
+- Electrical (r08): 73 pins over 0.5 ns of slew at ss, most on `clk` tree
+  nets that carry antenna diodes, which repair_design does not repair; clock
+  slew at tt is 145 ps against 150.
+- DRC, LVS and the project's own checks have not run on r08's layout, and
+  `make signoff` has not run as one command from a clean checkout.
 - `runs/signoff.csv` has no row yet.
-- Requirement 4 (RC correlation) is not met: 37.9% of nets within 10%
+- Requirement 4 (RC correlation) is not met on r07: 37.9% of nets within 10%
   against 90%, and 6 of 500 endpoints within 0.6 ns. Requirement 5 (stage
   guard bands) is not met: the guard bands derived from r07's drift are not
   in the flow yet. Both are in r07's record.
@@ -63,20 +68,20 @@ figure and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 12.0 ns, slack >= 0 | +0.440 ns, TNS 0, extracted | r07 |
-| Hold at ff 1.95 V -40 C | slack >= 0 | +0.072 ns | r07 |
-| Ring clock 25 MHz, scan shift 25 MHz | slack >= 0 | ring_clk +19.85 ns, shift mode +5.02 ns setup at ss | r07 |
+| Main clock, setup at ss 1.60 V 100 C | 12.0 ns, slack >= 0 | +0.597 ns, TNS 0, extracted | r08 |
+| Hold at ff 1.95 V -40 C | slack >= 0 | +0.070 ns | r08 |
+| Ring clock 25 MHz, scan shift 25 MHz | slack >= 0 | ring_clk +19.85 ns (r07), shift mode +5.32 ns setup at ss (r08) | r07, r08 |
 | Latency | constant, at most 1,200 cycles | 1,161 cycles, spread 0 | r07 |
 | Throughput | one sample every 4 cycles | 4 | r07 |
 | Peak to first pulse sample | at most 24 cycles | 24, at 2, 3 and 4 generators | r07, bench |
 | Size | 38,000 cells planned, ceiling 76,050 logic | 70,062 logic, 72,303 in all | r01 |
-| Starting utilization | 46% | 46.00% at the floorplan, 51.9% routed | r07 |
+| Starting utilization | 46% | 46.00% at the floorplan, 52.4% routed | r08 |
 | Outline | 2:1 | 2,892.94 x 1,444.32 um core (2.003) | r07 |
 | Scan | full scan, chains by clock | 8 chains on `clk` of at most 817, 1 on `ring_clk` of 191, all flushed | r07 |
-| Signal layers | met1 to met4 | met1 to met4, 0 router markers | r07 |
-| Static IR drop | within 3% per rail | 0.27% on vccd1 and on vssd1 | r07 |
-| DRC, LVS | clean | 0 DRC, LVS clean | r07 |
-| Antennas, electrical | clean | 1 antenna net; 1,644 slew and 8 capacitance misses | r07 |
+| Signal layers | met1 to met4 | met1 to met4, 0 router markers | r08 |
+| Static IR drop | within 3% per rail | 0.27% on vccd1 and on vssd1 | r08 |
+| DRC, LVS | clean | 0 DRC, LVS clean (not run on r08) | r07 |
+| Antennas, electrical | clean | 0 antenna nets; 73 slew misses at ss | r08 |
 | RC correlation | 90% of nets within 10%; slack within 5% of period | 37.9%; 6 of 500 | r07 |
 
 ## Use
