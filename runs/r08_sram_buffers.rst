@@ -94,4 +94,6 @@ buffers at up to 0.570 ns), which repair_design does not touch; one is an
 SRAM input buffer (0.547 ns) and one a pin in ``u_sum`` (0.5005 ns). The
 clock slew at tt rose to 145 ps against the 150 ps limit for the same
 reason. The antenna stage's repair_design with 20% margins took about 50
-minutes. DRC, LVS and the project's own checks were not run on this layout.
+minutes. The project's scan shift simulation passed on all nine chains of this
+layout (325 s, ``runs/reports/r08_scan_shift.txt``). DRC, LVS, the reset
+simulation and the cell-list check were not run on it.

@@ -21,7 +21,8 @@ three corners: 27 checks passed, and electrical, antenna and record failed.
 The current flow (run r08, commit `f3f4d99`) buffers every SRAM pin and
 repairs after the antenna diodes. On its layout every check that ran passes
 except electrical (73 slew misses at ss, mostly on clock nets with diodes);
-DRC, LVS and the project's own checks have not run on it. The open items
+DRC, LVS, the reset simulation and the cell-list
+check have not run on it; its scan chains all shift. The open items
 are listed in `signoff/pending`.
 
 RTL freeze: the RTL, testbench and `design.json` are frozen as of commit
@@ -50,7 +51,8 @@ Open:
 - Electrical (r08): 73 pins over 0.5 ns of slew at ss, most on `clk` tree
   nets that carry antenna diodes, which repair_design does not repair; clock
   slew at tt is 145 ps against 150.
-- DRC, LVS and the project's own checks have not run on r08's layout, and
+- DRC, LVS, the reset simulation and the cell-list check have not run on
+  r08's layout, and
   `make signoff` has not run as one command from a clean checkout.
 - `runs/signoff.csv` has no row yet.
 - Requirement 4 (RC correlation) is not met on r07: 37.9% of nets within 10%
