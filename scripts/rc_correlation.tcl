@@ -6,10 +6,20 @@
 # Exits with 1 when a figure misses its limit or an input is missing.
 source [file join [file dirname [info script]] stage_runs.tcl]
 
-# Global route as saved by its stage, and the signed database extracted
-# with the rules of the slow view
-set routed    [stage_tables 6_2_grt global_routing]
+# The global route compared is the one that the detailed router follows,
+# saved by the antenna stage. The antenna stage repairs the global route
+# stage's own database again, which on run r08 changed the pins of 7% of
+# the nets over 50 um. GLOBAL_STAGE and GLOBAL_PARASITICS select another
+# stage or estimate.
+set global_stage      [env_or GLOBAL_STAGE      6_3_antenna]
+set global_parasitics [env_or GLOBAL_PARASITICS global_routing]
+set routed    [stage_tables $global_stage $global_parasitics]
 set extracted [stage_tables 6_final extracted]
+
+set guides {}
+if {$global_parasitics eq "global_routing"} {
+  set guides [list --guides $routed/guides.txt]
+}
 
 # Capacitance limit on nets over 50 um, slack limit as a share of each
 # endpoint's clock period
@@ -17,12 +27,15 @@ exit [figures correlate \
   --wires         $extracted/wires.txt \
   --estimated     $routed/parasitics.spef \
   --extracted     $extracted/parasitics.spef \
-  --guides        $routed/guides.txt \
+  --early-pins    $routed/pins.txt \
+  --late-pins     $extracted/pins.txt \
   --early-slack   $routed/slack.txt \
   --late-slack    $extracted/slack.txt \
   --min-length    50 \
   --min-nets      1000 \
+  --min-same      90 \
   --cap-tolerance 10 \
   --cap-share     90 \
   --endpoints     500 \
-  --slack-share   5]
+  --slack-share   5 \
+  {*}$guides]

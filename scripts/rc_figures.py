@@ -124,6 +124,45 @@ def read_slack(path):
     return table
 
 
+def read_pins(path):
+    """Pins (without diodes) and diode count by net."""
+    path = Path(path)
+    if not path.is_file():
+        fail(f"no pin table {path}")
+    rows = [line.rstrip("\n").split(" ") for line in path.open() if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["net", "type", "diodes", "pins"]:
+        fail(f"{path} has no net header")
+    table = {}
+    for row in rows[1:]:
+        if len(row) not in (3, 4):
+            fail(f"{path}: unparsed row: {' '.join(row)}")
+        table[plain(row[0])] = (row[3] if len(row) == 4 else "", int(row[2]))
+    if not table:
+        fail(f"{path} lists no net")
+    return table
+
+
+def pair_nets(nets, early, late):
+    """Nets of the later stage by their state at the earlier one."""
+    kinds = {"same": [], "diodes": [], "pins": [], "missing": []}
+    for net in nets:
+        if net not in early:
+            kinds["missing"].append(net)
+        elif early[net][0] != late[net][0]:
+            kinds["pins"].append(net)
+        elif early[net][1] != late[net][1]:
+            kinds["diodes"].append(net)
+        else:
+            kinds["same"].append(net)
+    return kinds
+
+
+def report_pairs(kinds, total):
+    print(f"  same pins {len(kinds['same'])}, diodes added or removed {len(kinds['diodes'])}, "
+          f"other pins changed {len(kinds['pins'])}, not at the earlier stage {len(kinds['missing'])} "
+          f"(of {total})")
+
+
 def read_layer_table(path):
     """Current per-layer and per-cut values of the flow's layer RC table."""
     text = Path(path).read_text()
@@ -218,7 +257,7 @@ def command_fit(arguments):
     capacitance_of = dict(zip(fitted_layers, cap_solution))
     resistance_of = dict(zip(fitted_layers + fitted_cuts, res_solution))
 
-    print(f"\n# Fitted by scripts/rc_fit.tcl to {arguments.rules} extraction of {arguments.stage}")
+    print(f"\n# Fitted by scripts/rc_fit.tcl to {arguments.rules} extraction of {arguments.run} {arguments.stage}")
     print("# layer   resistance (kohm/um)   capacitance (pF/um)")
     print("set layer_rc {")
     for name in routing:
@@ -246,12 +285,23 @@ def command_fit(arguments):
     # global-route estimate multiplies
     if arguments.guides:
         _, guides = read_wires(arguments.guides)
-        both = [index for index, net in enumerate(nets) if net in guides]
+        if not (arguments.pins and arguments.guide_pins):
+            fail("a fit to guide lengths needs the pin tables of both stages")
+        late_pins = read_pins(arguments.pins)
+        kinds = pair_nets([net for net in nets if net in late_pins], read_pins(arguments.guide_pins), late_pins)
+        print(f"\nnets of {arguments.guide_stage} against {arguments.stage}")
+        report_pairs(kinds, len(nets))
+        same = set(kinds["same"])
+        both = [index for index, net in enumerate(nets) if net in same and net in guides]
         guide_matrix = numpy.array([[guides[nets[index]][1].get(name, 0.0) for name in fitted_layers] for index in both])
         guide_solution, guide_relative = solve(guide_matrix, capacitance[both])
-        print(f"\ncapacitance fitted to guide lengths, {len(both)} nets")
-        for name, value in zip(fitted_layers, guide_solution):
-            print(f"  {name:7s} {value:.3e} pF/um")
+        print(f"\ncapacitance fitted to the guide lengths of {arguments.guide_stage}, {len(both)} nets with the same pins")
+        print("set layer_rc {")
+        for name in routing:
+            old = old_layers.get(name, [math.nan, math.nan])
+            value = dict(zip(fitted_layers, guide_solution)).get(name, old[1])
+            print(f"  {name:7s} {resistance_of.get(name, old[0]):<22.3e} {value:.3e}")
+        print("}")
         print("  " + spread(guide_relative))
         print("  routed-length table on guide lengths " +
               spread(guide_matrix @ cap_solution / capacitance[both] - 1.0))
@@ -281,11 +331,24 @@ def command_correlate(arguments):
     estimated = read_spef(arguments.estimated)
     extracted = read_spef(arguments.extracted)
 
-    # (a) Capacitance per net
-    nets = [name for name, (kind, amounts) in wires.items()
-            if kind == "SIGNAL" and wire_length(amounts) > arguments.min_length]
+    # (a) Capacitance per net, on the nets whose pins are the same at both
+    # stages. The others are counted, and they fail the check once they are
+    # too many for the rest to stand for the block.
+    routed = [name for name, (kind, amounts) in wires.items()
+              if kind == "SIGNAL" and wire_length(amounts) > arguments.min_length]
+    late_pins = read_pins(arguments.late_pins)
+    unknown = [name for name in routed if name not in late_pins]
+    if unknown:
+        fail(f"{len(unknown)} routed nets are not in {arguments.late_pins}, first {unknown[0]}")
+    kinds = pair_nets(routed, read_pins(arguments.early_pins), late_pins)
+    nets = kinds["same"]
+    print(f"rc_figures: signal nets with over {arguments.min_length:g} um of routed wire, against the earlier stage")
+    report_pairs(kinds, len(routed))
     if len(nets) < arguments.min_nets:
-        fail(f"{len(nets)} signal nets over {arguments.min_length:g} um, expected at least {arguments.min_nets}")
+        fail(f"{len(nets)} signal nets over {arguments.min_length:g} um with the same pins, expected at least {arguments.min_nets}")
+    if len(nets) < arguments.min_same / 100.0 * len(routed):
+        failures.append(f"only {len(nets)} of {len(routed)} nets over {arguments.min_length:g} um have the same pins "
+                        f"at both stages, limit {arguments.min_same:g}%")
     missing = [name for name in nets if name not in estimated or name not in extracted]
     if missing:
         fail(f"{len(missing)} of {len(nets)} nets lack estimated or extracted parasitics, first {missing[0]}")
@@ -293,11 +356,18 @@ def command_correlate(arguments):
     relative = numpy.array([estimated[net][0] / extracted[net][0] - 1.0 for net in nets]) * 100.0
     within = float(numpy.mean(numpy.abs(relative) <= arguments.cap_tolerance) * 100.0)
     print(f"rc_figures: capacitance at global route against extracted, {len(nets)} signal nets "
-          f"with over {arguments.min_length:g} um of routed wire")
+          f"with over {arguments.min_length:g} um of routed wire and the same pins")
     print(f"  within {arguments.cap_tolerance:g}%: {within:.1f}% of nets (limit {arguments.cap_share:g}%)")
     print(f"  estimate / extracted - 1: p5 {percentile(relative, 5):+.1f}%, median {percentile(relative, 50):+.1f}%, "
           f"p95 {percentile(relative, 95):+.1f}%, mean {numpy.mean(relative):+.1f}%")
     print(histogram(relative, [-50, -30, -20, -10, -5, 0, 5, 10, 20, 30, 50]))
+
+    for kind, label in (("diodes", "diodes added or removed"), ("pins", "other pins changed")):
+        apart = [net for net in kinds[kind] if net in estimated and net in extracted and extracted[net][0] > 0]
+        if apart:
+            values = numpy.array([estimated[net][0] / extracted[net][0] - 1.0 for net in apart]) * 100.0
+            print(f"  nets with {label} ({len(apart)}, outside the figure): within {arguments.cap_tolerance:g}% "
+                  f"{numpy.mean(numpy.abs(values) <= arguments.cap_tolerance) * 100.0:.1f}%, median {percentile(values, 50):+.1f}%")
 
     # Wire length of the guides against the detailed route, over the same
     # nets, which separates length error from error per micron.
@@ -323,6 +393,7 @@ def command_correlate(arguments):
     short = [name for name, (kind, amounts) in wires.items()
              if kind == "SIGNAL" and 0 < wire_length(amounts) <= arguments.min_length
              and name in estimated and name in extracted and extracted[name][0] > 0]
+    short = pair_nets(short, read_pins(arguments.early_pins), late_pins)["same"]
     if short:
         short_relative = numpy.array([estimated[net][0] / extracted[net][0] - 1.0 for net in short]) * 100.0
         print(f"  nets of {arguments.min_length:g} um or less ({len(short)}, outside the limit): "
@@ -428,7 +499,11 @@ def main():
     fit.add_argument("--spef", required=True)
     fit.add_argument("--table", required=True)
     fit.add_argument("--guides")
+    fit.add_argument("--pins")
+    fit.add_argument("--guide-pins")
+    fit.add_argument("--guide-stage", default="global route")
     fit.add_argument("--stage", default="6_final")
+    fit.add_argument("--run", default="this build")
     fit.add_argument("--rules", default="max")
     fit.add_argument("--min-length", type=float, default=50.0)
     fit.add_argument("--min-share", type=float, default=0.005)
@@ -439,6 +514,9 @@ def main():
     correlate.add_argument("--estimated", required=True)
     correlate.add_argument("--extracted", required=True)
     correlate.add_argument("--guides")
+    correlate.add_argument("--early-pins", required=True)
+    correlate.add_argument("--late-pins", required=True)
+    correlate.add_argument("--min-same", type=float, default=90.0)
     correlate.add_argument("--early-slack", required=True)
     correlate.add_argument("--late-slack", required=True)
     correlate.add_argument("--min-length", type=float, default=50.0)

@@ -5,16 +5,18 @@
 # Usage: tclsh scripts/stage_drift.tcl [stage ...]
 # Stages default to all of them. Placement and the SRAM output buffers have
 # ideal clocks, later stages propagated ones, and the final database is
-# extracted.
+# extracted. GLOBAL_PARASITICS selects the estimate of the two global route
+# stages, as in rc_correlation.tcl.
 source [file join [file dirname [info script]] stage_runs.tcl]
 
-set parasitics_of {
-  5_place            placement
-  5_2_macro_buffers  placement
-  6_1_cts            placement
-  6_2_grt            global_routing
-  6_final            extracted
-}
+set global_parasitics [env_or GLOBAL_PARASITICS global_routing]
+set parasitics_of [list \
+  5_place            placement \
+  5_2_macro_buffers  placement \
+  6_1_cts            placement \
+  6_2_grt            $global_parasitics \
+  6_3_antenna        $global_parasitics \
+  6_final            extracted]
 set stages [expr {$argc ? $argv : [dict keys $parasitics_of]}]
 
 set tables {}

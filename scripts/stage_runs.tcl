@@ -29,13 +29,18 @@ proc fail {message} {
 }
 
 # Tables of one stage, from a new session unless the folder already holds
-# them for the same database, RC table and rules.
+# them for the same database, RC table and rules. Extraction does not read
+# the RC table, so one extraction serves every tag.
 proc stage_tables {stage parasitics} {
+  if {![file readable $::rc_script]} {
+    fail "no RC script $::rc_script"
+  }
   set name $stage-$parasitics
+  set rc_hash [lindex [exec sha256sum $::rc_script] 0]
   if {$parasitics eq "extracted"} {
     append name -$::rcx_corner
-  }
-  if {$::rc_tag ne ""} {
+    set rc_hash none
+  } elseif {$::rc_tag ne ""} {
     append name -$::rc_tag
   }
   set out_dir [file join $::rc_dir $name]
@@ -43,20 +48,14 @@ proc stage_tables {stage parasitics} {
   if {![file readable $db_file]} {
     fail "no database $db_file"
   }
-  if {![file readable $::rc_script]} {
-    fail "no RC script $::rc_script"
-  }
 
   set inputs [list \
     database  [file normalize $db_file] [file mtime $db_file] [file size $db_file] \
-    rc_script [lindex [exec sha256sum $::rc_script] 0] \
+    rc_script $rc_hash \
     rules     $::rcx_corner \
     session   [lindex [exec sha256sum [file join $::repo_dir scripts stage_timing.tcl]] 0]]
   set stamp [file join $out_dir inputs.txt]
-  set tables [list slack.txt]
-  if {$parasitics ne "placement"} {
-    lappend tables parasitics.spef
-  }
+  set tables [list slack.txt pins.txt parasitics.spef]
   if {$parasitics eq "extracted"} {
     lappend tables wires.txt
   }
