@@ -16,6 +16,7 @@ endif
 THREADS       ?= 4
 ROUTE_THREADS ?= 8
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 PLATFORM_DIR  := build/platform
 SYNTH_DIR     := build/synth/results/sky130hd/percale_cfr/base
@@ -36,7 +37,7 @@ RTL           := $(shell python3 -c "import json; print(' '.join(json.load(open(
 BENCH         := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc flow/constraints/percale_cfr_shift.sdc
 
-.PHONY: all platform synth floorplan place cts grt antenna route gds views flow \
+.PHONY: all platform synth floorplan place cts grt antenna route eco gds views flow \
         bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
         bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures FORCE
 
@@ -53,6 +54,9 @@ $(STAMPS)/platform: FORCE
 
 $(STAMPS)/synth: $(STAMPS)/platform FORCE
 	@$(STAMP) $@ $(RTL) flow/config.mk flow/constraints/percale_cfr_func.sdc $(STAMPS)/platform
+
+$(STAMPS)/eco: FORCE
+	@$(STAMP) $@ flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETTINGS)
 
 $(STAMPS)/%: FORCE
 	@$(STAMP) $@ flow/scripts/$*.tcl $(SETTINGS)
@@ -102,8 +106,11 @@ $(RESULTS)/6_2_grt.odb: $(RESULTS)/6_1_cts.odb $(STAMPS)/grt
 $(RESULTS)/6_3_antenna.odb: $(RESULTS)/6_2_grt.odb $(STAMPS)/antenna
 	$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(RESULTS)_antenna.log
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_3_antenna.odb $(STAMPS)/route
+$(RESULTS)/6_4_route.odb: $(RESULTS)/6_3_antenna.odb $(STAMPS)/route
 	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/route.tcl 2>&1 | tee $(RESULTS)_route.log
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_4_route.odb $(STAMPS)/eco
+	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl 2>&1 | tee $(RESULTS)_eco.log
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/finish
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(RESULTS)_finish.log
@@ -113,7 +120,8 @@ place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/6_1_cts.odb
 grt: $(RESULTS)/6_2_grt.odb
 antenna: $(RESULTS)/6_3_antenna.odb
-route: $(RESULTS)/6_final.odb
+route: $(RESULTS)/6_4_route.odb
+eco: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 # One session a corner, so that no view takes another corner's delays
@@ -139,7 +147,7 @@ scan-shift: place
 	scripts/scan_shift.sh $(RESULTS)/5_place.odb
 
 # Requirement 4 and 5 figures on the final layout (not in CI)
-rc-figures: route
+rc-figures: eco
 	tclsh scripts/rc_fit.tcl
 	tclsh scripts/stage_drift.tcl
 	tclsh scripts/rc_correlation.tcl
@@ -190,8 +198,9 @@ own-checks: gds views power-sources
 	  $(OPENROAD) scripts/clock_figures.tcl
 	scripts/bench_generators.sh
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views own-checks
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/synth build/percale_cfr build/percale_cfr_*.log build/stamps build/views build/signoff

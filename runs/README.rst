@@ -94,3 +94,15 @@ without the SRAMs.
      - 0
      - 0 router markers, 0 antenna, DRC and LVS not run
      - 714,350 placed
+   * - r09
+     - this flow: ECO stage
+     - ECO and sign-off without DRC and LVS
+     - +0.275 extracted
+     - 0
+     - +0.065 extracted
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS not run
+     - 714,810 placed
+
+The RC study on r08's databases (``r08_rc_study.rst``) ran no stage of the
+flow; it re-estimated r08's databases only.

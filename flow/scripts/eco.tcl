@@ -1,16 +1,80 @@
 # ============================================================================
-# eco.tcl    Timing ECO round on the routed database
+# eco.tcl    Electrical and timing ECO on the routed database
 # ============================================================================
+# Opens the routed database (6_4_route) and extracts it. The first round
+# splits each buffered net whose transition at the slow corner is over the
+# target by a clone of its driver; a second round, run only where the
+# extracted layout still misses, repairs slew, setup and hold. Each round
+# legalizes the changed cells, routes the changed nets globally, routes the
+# whole block again from its guides and extracts.
+# The stage saves the final database (6_final).
+#
+# The clock tree's level nets carry antenna diodes that the router adds, and
+# repair_design leaves clock nets alone, so they are split here: the clone
+# takes the half of the loads on the far side of the net's median and drives
+# them from the same input net, which keeps the number of tree levels, and so
+# the insertion delay, as it was.
 
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage [setting ECO_STAGE 6_final]
+open_stage [setting ECO_STAGE 6_4_route]
 set_thread_count [setting ROUTE_THREADS 8]
 set block [ord::get_db_block]
 
+set slew_target  [setting ECO_SLEW_TARGET   0.45]
+set input_target [setting ECO_INPUT_TARGET  0.40]
+set setup_margin [setting ECO_SETUP_MARGIN  0.05]
+set hold_margin  [setting ECO_HOLD_MARGIN   0.05]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The slow corner is extracted with the kit's maximum rules and the fast one
+# with its minimum rules, as the sign-off extraction does, so that the repair
+# sees the wires as routed and not as estimated. The database as it stands
+# is extracted in a session of its own (extract.tcl), whose parasitics this
+# session then reads.
+proc extract_corners {tag} {
+  set database [file join $::results_dir eco_$tag.odb]
+  set prefix   [file join $::results_dir eco_$tag]
+  write_db $database
+  exec env EXTRACT_DB=$database EXTRACT_PREFIX=$prefix \
+    openroad -exit -no_init -threads [setting ROUTE_THREADS 8] \
+    [file join $::scripts_dir extract.tcl] >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+    file delete ${prefix}_$corner.spef
+  }
+  file delete $database
+}
+
+proc report_figures {tag} {
+  puts [format "eco %s setup ss  wns %.3f tns %.3f" $tag \
+    [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]]]
+  puts [format "eco %s hold  ff  wns %.3f tns %.3f" $tag \
+    [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]]
+  set report $::reports_dir/eco_${tag}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set file [open $report]
+  set count [regexp -all {VIOLATED} [read $file]]
+  close $file
+  puts "eco $tag electrical violators $count (in $report)"
+  return $count
+}
+
+extract_corners before
+report_figures before
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+
 # Each net as its pins, their cells and places, so that the nets that the
-# repair touches can be found by comparison.
+# round touches can be found by comparison.
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -28,106 +92,322 @@ proc net_signatures {} {
   return $signatures
 }
 
-remove_fillers
-set before [net_signatures]
-foreach instance [$block getInsts] {
-  set master_before([$instance getName]) [$instance getMaster]
-}
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
-# Parasitics
+# Split of overloaded buffered nets
 # ----------------------------------------------------------------------------
 
-# Sign-off's extracted parasitics where it has run, else the global route.
-set spef_dir [setting ECO_SPEF_DIR build/signoff/$design_name/parasitics]
-set spef_file(ss) $spef_dir/ss_100C_1v60.spef
-set spef_file(ff) $spef_dir/ff_n40C_1v95.spef
-
-if {[file exists $spef_file(ss)] && [file exists $spef_file(ff)]} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef_file($corner)
+# Worst transition at the slow corner over a net's pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
   }
-} else {
-  puts "eco: no sign-off parasitics in $spef_dir, using the global route"
-  estimate_parasitics -global_routing
+  return $worst
 }
 
-puts [format "eco before setup ss  wns %.3f tns %.3f" \
-  [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
-  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]]]
-puts [format "eco before hold  ff  wns %.3f tns %.3f" \
-  [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
-  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]]
+# Centre of an instance terminal's pin shapes, in database units
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+               [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean place of a list of terminals, on the placement grid
+proc centroid {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# Buffers among the given cells whose output net is over the target: the
+# driver's own pins are A and X, the net is not dont_touch and has at least
+# two loads.
+proc split_candidates {instances target} {
+  set found {}
+  foreach inst $instances {
+    set master [$inst getMaster]
+    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [$master getName]]} {
+      continue
+    }
+    set out [$inst findITerm X]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] < 3} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set slew [net_slew $sta_net]
+    if {$slew > $target} {
+      lappend found [list $inst $net $slew]
+    }
+  }
+  return $found
+}
 
 # ----------------------------------------------------------------------------
-# Repair
+# Rounds
 # ----------------------------------------------------------------------------
 
-set setup_margin [setting ECO_SETUP_MARGIN 0.05]
-set hold_margin  [setting HOLD_MARGIN      0.10]
+# A round notes the nets and cells as they stand before any change, and
+# ends by legalizing the changed cells and routing the changed nets again.
+proc begin_round {} {
+  set ::before [net_signatures]
+  array unset ::master_before
+  foreach instance [$::block getInsts] {
+    set ::master_before([$instance getName]) [$instance getMaster]
+  }
+  set ::moved {}
+  global_route -start_incremental
+}
 
+# Detailed route. Should the router find a pin without an access point
+# (DRT-1231) where wires stand around it, the wiring of that cell's nets is
+# removed and the route tried again, three times at most.
+proc route_eco {route_args} {
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$try > 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set instance [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$instance eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      puts "eco: no access point on $pin, the nets of [$instance getName] routed afresh"
+      foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+}
+
+proc end_round {tag} {
+  # Unchanged cells are locked, so that legalization moves only new,
+  # resized and moved cells.
+  set locked {}
+  foreach instance [$::block getInsts] {
+    set name [$instance getName]
+    if {[$instance getPlacementStatus] eq "PLACED"
+        && [info exists ::master_before($name)]
+        && $::master_before($name) eq [$instance getMaster]
+        && $name ni $::moved} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved get a new global route. The detailed
+  # route then starts afresh for every signal net, from the guides: routed
+  # incrementally, the router stopped three times on reset pins of untouched
+  # flip-flops without an access point (DRT-1231).
+  set after [net_signatures]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $::before $name] || [dict get $::before $name] ne $pins} {
+      incr changed
+    }
+  }
+  puts "eco $tag: $changed nets changed"
+  global_route -end_incremental
+  set unrouted 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco $tag: wiring of $unrouted nets removed"
+
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set route_args [list -output_drc $::reports_dir/eco_${tag}_drc.rpt -verbose 1]
+  route_eco $route_args
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    route_eco $route_args
+  }
+  puts "eco $tag drc [drt::detailed_route_num_drvs]"
+
+  extract_corners $tag
+  return [report_figures $tag]
+}
+
+# ----------------------------------------------------------------------------
+# Round 1: split of the overloaded buffered nets
+# ----------------------------------------------------------------------------
+
+remove_fillers
+begin_round
+
+# One split: the driver keeps the near half of the loads and a clone on the
+# same input net takes the far half. Returns the driver of the input net.
+proc split_net {driver net slew} {
+  set in_net [[$driver findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne [$driver findITerm X]} {
+      lappend loads $iterm
+    }
+  }
+
+  # Loads sorted along the longer side of their bounding box, halved at the
+  # median
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs_sorted [lsort -integer $xs]
+  set ys_sorted [lsort -integer $ys]
+  set axis [expr {([lindex $xs_sorted end] - [lindex $xs_sorted 0]) >=
+                  ([lindex $ys_sorted end] - [lindex $ys_sorted 0]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [iterm_centre $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set near {}
+  set far {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend near [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend far [lindex $entry 1]
+  }
+
+  # The clone and its net, named after the driver and the net. The netlist
+  # is flat (no module nets), so the database's own edits serve, and the
+  # timer follows them.
+  set master    [$driver getMaster]
+  set net_name  [$net getName]
+  set clone_name eco_split_[string map {/ _} [$driver getName]]
+  set split_name eco_split_[string map {/ _} $net_name]
+  while {[$::block findInst $clone_name] ne "NULL" || [$::block findNet $split_name] ne "NULL"} {
+    append clone_name _b
+    append split_name _b
+  }
+  set clone [odb::dbInst_create $::block $master $clone_name]
+  set split_net [odb::dbNet_create $::block $split_name]
+  $split_net setSigType [$net getSigType]
+  [$clone findITerm A] connect $in_net
+  [$clone findITerm X] connect $split_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+
+  # Each driver goes to the middle of its half; legalization finds the site
+  lassign [centroid $near] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  lassign [centroid $far] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  lappend ::moved [$driver getName] $clone_name
+
+  puts [format "eco split %s (%s, %d loads, %.3f ns at ss) into %d and %d" \
+    $net_name [$master getName] [llength $loads] $slew [llength $near] [llength $far]]
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The first pass judges every buffered net on the extraction. A split
+# stretches the input net to reach both halves, so each later pass judges
+# the input nets of the cells split before it, on the placement estimate,
+# since the extraction no longer holds for moved cells. That estimate read
+# 0.48 ns where extraction then gave 0.56 on a clock net of the first trial,
+# hence the lower target for input nets.
+set split_count 0
+set candidates [split_candidates [$block getInsts] $slew_target]
+for {set pass 1} {$pass <= 4 && [llength $candidates]} {incr pass} {
+  set upstream {}
+  foreach candidate $candidates {
+    set parent [split_net {*}$candidate]
+    if {$parent ne "" && $parent ni $upstream} {
+      lappend upstream $parent
+    }
+    incr split_count
+  }
+  estimate_parasitics -placement
+  set candidates [split_candidates $upstream $input_target]
+}
+puts "eco: $split_count nets split"
+
+# The new clock branches move arrival times, so hold is repaired here on the
+# placement estimate, with the margin, together with any slew miss left.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
-
-# Unchanged cells are locked, so that legalization moves only new and
-# resized cells and the routing of every other net stands.
-set locked {}
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[$instance getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
-      && $master_before($name) eq [$instance getMaster]} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
-}
-
-# The wiring of every net whose pins changed or moved is removed, so that
-# the router routes it afresh from its new global route.
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to route"
-global_route -end_incremental
+set violators [end_round split]
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Round 2: repair from the extracted layout, where anything is left
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_args [list -output_drc $reports_dir/eco_drc.rpt -verbose 1]
-
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene ss max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_scene ff min]]
+if {$violators > 0 || $setup_wns < 0 || $hold_wns < 0} {
+  begin_round
+  repair_design
+  if {$setup_wns < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if {$hold_wns < $hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  end_round repair
+} else {
+  puts "eco: no second round, nothing left to repair"
 }
+
+# ----------------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------------
 
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Figures
-# ----------------------------------------------------------------------------
-
 puts "eco drc [drt::detailed_route_num_drvs]"
 puts "eco antennas [check_antennas -report_file $reports_dir/antenna_eco.rpt]"
 
-save_stage 6_final_eco
-write_def $results_dir/6_final_eco.def
+save_stage 6_final
+write_def $results_dir/6_final.def

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl    Detailed route, fill and final database
+# route.tcl    Detailed route and fill
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -39,7 +39,7 @@ check_placement -verbose
 puts "route drc [drt::detailed_route_num_drvs]"
 puts "route antennas [check_antennas -report_file $reports_dir/antenna_route.rpt]"
 
-# Timing here rests on the global route. The views give it extracted.
+# Timing here rests on the global route. The ECO stage extracts it.
 estimate_parasitics -global_routing
 puts [format "route setup ss  wns %.3f tns %.3f" \
   [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
@@ -48,5 +48,4 @@ puts [format "route hold  ff  wns %.3f tns %.3f" \
   [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]]
 
-save_stage 6_final
-write_def $results_dir/6_final.def
+save_stage 6_4_route
