@@ -95,7 +95,7 @@ without the SRAMs.
      - 0 router markers, 0 antenna, DRC and LVS not run
      - 714,350 placed
    * - r09
-     - this flow: ECO stage
+     - c8c77e0
      - ECO and sign-off without DRC and LVS
      - +0.275 extracted
      - 0
