@@ -19,9 +19,9 @@ The block is **not signed off**. The first full pass to GDS (run r07, flow
 of commit `2953d01`) ran the whole sign-off command in both modes at all
 three corners: 27 checks passed, and electrical, antenna and record failed.
 Run r08 (commit `f3f4d99`) buffered every SRAM pin and repaired after the
-antenna diodes, leaving 73 slew misses at ss. The current flow (run r09)
-(commit `c8c77e0`) adds an ECO stage on the routed layout, which splits the overloaded clock
-and data nets; 5 slew misses at ss remain. On r09's layout the sign-off
+antenna diodes, leaving 73 slew misses at ss. The current flow (run r09,
+commit `c8c77e0`) adds an ECO stage on the routed layout, which splits the
+overloaded clock and data nets; 5 slew misses at ss remain. On r09's layout the sign-off
 command ran every check except lock, design, bench, coverage, mutants, rtl,
 DRC and LVS; DRC, LVS, the reset simulation and the cell-list check have not
 run on it. The open items are listed in `signoff/pending`.
