@@ -59,6 +59,98 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# Sinks on upper levels of the tree
+# ----------------------------------------------------------------------------
+
+# The builder leaves some registers on a net that also drives the next level
+# of buffers. Run r10 had 67 such sinks, one buffer delay (0.15 to 0.35 ns at
+# ss) ahead of the leaves, which set the early end of the skew. Each moves to
+# the nearest leaf net below its own net, found through clock buffers only,
+# so that it stays behind the same clock gate.
+proc is_clock_buffer {instance} {
+  return [regexp {__clkbuf_[0-9]+$} [[$instance getMaster] getName]]
+}
+
+proc leaf_nets_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set leaf 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set instance [$iterm getInst]
+      if {[is_clock_buffer $instance]} {
+        set out [[$instance getFirstOutput] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf && $current ne $net} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc iterm_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter])}]
+}
+
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set instance [$iterm getInst]
+    if {[is_clock_buffer $instance]} {
+      incr buffers
+    } elseif {![[$instance getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+              && ![string match *lclkp* [[$instance getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {!$buffers || ![llength $sinks]} {
+    continue
+  }
+  set leaves [leaf_nets_below $net]
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach sink $sinks {
+    set best_distance inf
+    foreach leaf $leaves {
+      foreach other [$leaf getITerms] {
+        if {[$other isInputSignal]} {
+          set distance [iterm_distance $sink $other]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_leaf $leaf
+          }
+        }
+      }
+    }
+    $sink disconnect
+    $sink connect $best_leaf
+    incr moved_sinks
+  }
+}
+puts "cts: $moved_sinks sinks moved from upper levels to leaf nets"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
@@ -129,6 +221,97 @@ dict for {clock pins} $sram_clock_pins {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Overloaded tree nets
+# ----------------------------------------------------------------------------
+
+# A tree net whose loads lie partly far from its driver can reach the 0.5 ns
+# transition limit at ss: in r10 a level net to two north-edge leaves, 450 um
+# away, carried 0.32 pF and reached 0.52 ns at global route. Such a net keeps
+# its near loads, and a copy of its driver, fed from the same net and placed
+# among the far loads, takes the others at the same depth of the tree.
+set clock_slew_target [setting CTS_CLOCK_SLEW_TARGET 0.40]
+set clone_distance    [setting CTS_CLONE_DISTANCE    150]
+estimate_parasitics -placement
+set clones 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $clock_slew_target} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [ord::dbu_to_microns [iterm_distance $driver $iterm]] $iterm]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far {}
+  foreach load $loads {
+    if {[lindex $load 0] > $clone_distance} {
+      lappend far [lindex $load 1]
+    }
+  }
+  # Without far loads the farther half moves.
+  if {![llength $far] || [llength $far] == [llength $loads]} {
+    set far {}
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+      lappend far [lindex $load 1]
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $loads]} {
+    puts [format "cts: %s at %.3f ns has no loads to move" [$net getName] $worst]
+    continue
+  }
+  set original [$driver getInst]
+  set input {}
+  foreach iterm [$original getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $far {
+    set box [$iterm getBBox]
+    incr sx [$box xCenter]
+    incr sy [$box yCenter]
+  }
+  set name [$original getName]_copy
+  set copy [odb::dbInst_create $block [$original getMaster] $name]
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block [$net getName]_copy]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy getFirstOutput] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  global_connect
+  incr clones
+  puts [format "cts: %s at %.3f ns: %d of %d loads moved to %s" \
+    [$net getName] $worst [llength $far] [llength $loads] $name]
+}
+puts "cts: $clones tree drivers copied"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
