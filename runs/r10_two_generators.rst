@@ -200,15 +200,63 @@ band.
      - +0.490
      - 0.25
 
-6. Not run and open
+6. Antenna, route and ECO
+=========================
+
+Run r10 went on from the global route with the flow of commit c4baa91
+(8 threads for route and ECO). The antenna stage left 3 nets with
+violations and +0.490 ns at ss. Detailed route ended with no DRC violation
+and no antenna violation after 7 stubborn-tile iterations. Its timing line
+(-0.710 ns at ss, TNS -23.4 ns) came from the global-route estimate and is
+not a figure of the layout: the ECO stage's extraction of the same database
+gave the figures below.
+
+.. code-block:: text
+
+   eco before setup ss  wns 0.520 tns 0.000
+   eco before hold  ff  wns 0.073 tns 0.000
+   eco before electrical violators 1361
+
+Setup and hold came out of extraction within 0.03 ns of the global-route
+stage's Steiner estimate, but 1,361 pins broke the 0.5 ns slew limit at ss,
+up to 1.00 ns, against 2 on the Steiner estimate at global route. On five of
+the worst nets the Steiner estimate gave 0.03 to 0.11 pF and 0.25 to 0.40 ns,
+the global-route estimate of the same database 0.10 to 0.24 pF and 0.73 to
+1.07 ns. Most of these nets run to or past the SRAMs (the sine table, the
+delay lines, the pulse tables and the macro buffers), whose blockages the
+Steiner tree crosses and the routed net goes round. repair_design had
+therefore run on an estimate that could not see them.
+
+The ECO's first round split 147 data nets and ran repair_design on the
+extracted parasitics, then routed the 573 changed nets again. Two detailed
+routes stopped with DRT-1231 (no access point) on the RESET_B pin of an
+untouched flip-flop, a met1 strap across the cell's middle; each time the
+wiring of the nets of the cells within 5 um was removed and the route
+started again, which cost about 8 minutes a try, most of it in pin access.
+The third route ran 64 iterations and stayed at 5,793 violations (5,262
+shorts, 529 metal spacing, 2 cut shorts), mostly at the SRAM pin rows where
+the splits had put new buffers among the untouched SRAM nets. Extraction
+then gave -1.020 ns at ss and 776 slew misses. The second round stopped on
+an attempt to connect a split buffer to a dont_touch net into an SRAM
+buffer (ODB-0373).
+
+Three changes follow, all ahead of run r11:
+
+- The global-route and antenna stages repair slew and capacitance on the
+  global-route estimate and time on the Steiner estimate (specification
+  section 11.1).
+- The ECO splits no net into or out of an SRAM and none whose driver's
+  input is dont_touch, and keeps a round only if it routes without a DRC
+  violation and leaves no more electrical misses and no worse negative
+  slack; otherwise the last accepted database is the final one
+  (section 11.4).
+- The route stage's timing line uses the Steiner estimate.
+
+7. Not run and open
 ===================
 
-- The antenna stage, detailed route, the ECO stage, GDS, views and the
-  sign-off command have not run on this layout, nor has the drift between
-  stages that derives the bands been measured on it. The bands of the
-  specification are r08's until then.
+- GDS, views and the sign-off command were not run on this layout; run r11
+  replaces it.
 - The skew target is missed by the tree builder as it is, for the causes
-  above. Equalizing the depth of the gated trees and the north-channel
-  level net needs its own work.
-- The two clock slew misses at the tree stage are on a level net, which no
-  later stage edits; they need the same work.
+  above. Run r11 moves the registers on upper levels to leaves and copies
+  the driver of an overloaded tree net.

@@ -51,9 +51,12 @@ set setup_margin [setting GRT_SETUP_MARGIN 0.25]
 set hold_margin  [setting HOLD_MARGIN      0.10]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Slew and capacitance on the global-route estimate, timing on the Steiner
+# estimate, as in the global-route stage.
 global_route -start_incremental
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $hold_margin
@@ -74,10 +77,14 @@ puts [format "antenna setup ss  wns %.3f tns %.3f band %.2f" \
 puts [format "antenna hold  ff  wns %.3f tns %.3f" \
   [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -scenes ss -path_delay max -group_path_count 500 -format end \
   > $reports_dir/timing_antenna_setup.rpt
 report_checks -scenes ff -path_delay min -group_path_count 500 -format end \
   > $reports_dir/timing_antenna_hold.rpt
+
+# Electrical misses on the estimate that the repair used
+estimate_parasitics -global_routing
+puts "antenna electrical on the global-route estimate"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage 6_3_antenna

@@ -45,13 +45,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Timing here uses the Steiner estimate on the fitted layer table, not the
 # global-route estimate, which joins every pin to its gcell centre by a met1
 # wire (3.6 um a pin) and read the 500 worst endpoints 1.1 ns slow on run r08.
-# The slew and capacitance margins leave room for the diodes and the routed
-# detours, so that the ECO stage finds little left.
+# Slew and capacitance are repaired on the global-route estimate instead:
+# the Steiner tree ignores the detours around the SRAMs, and on r10, repaired
+# on it, 1,361 pins broke the slew limit once extracted, at up to 1.0 ns where
+# the Steiner estimate read 0.4 and the global route 0.9 to 1.07 (nets of
+# 0.09 pF by Steiner and 0.21 to 0.24 pF as routed). The margins leave room
+# for the diodes, so that the ECO stage finds little left.
 # The incremental route starts before each repair, so that the router
 # follows the nets that the repair creates. Started after it, with the
 # Steiner estimate, legalization crashed in the router's callback on r10.
 global_route -start_incremental
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
@@ -77,11 +81,16 @@ puts [format "grt setup ss  wns %.3f tns %.3f band %.2f" \
 puts [format "grt hold  ff  wns %.3f tns %.3f" \
   [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ff min]]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -scenes ss -path_delay max -group_path_count 500 -format end \
   > $reports_dir/timing_grt_setup.rpt
 report_checks -scenes ff -path_delay min -group_path_count 500 -format end \
   > $reports_dir/timing_grt_hold.rpt
+
+# Electrical misses on the estimate that the repair used
+estimate_parasitics -global_routing
+puts "grt electrical on the global-route estimate"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+estimate_parasitics -placement
 
 # Congestion map, in a session with the GUI (openroad -gui, offscreen)
 if {[gui::enabled]} {
