@@ -268,3 +268,25 @@ and the run or test that covers it.
      - Named parts added to ``reset_clk``, ``reset_ring`` and
        ``reset_both`` (section 12.2).
      - ``reset_clk``, ``reset_ring``, ``reset_both``
+   * - P10
+     - With slew and capacitance repaired on the Steiner estimate, run r10
+       had 2 slew misses at global route and 1,361 pins over the limit once
+       extracted, up to 1.0 ns: the Steiner tree crosses the SRAMs that the
+       routed nets go round.
+     - serious
+     - The global-route and antenna stages repair slew and capacitance on
+       the global-route estimate, and time on the Steiner estimate
+       (section 11.1).
+     - run r11: no slew or capacitance miss on a standard cell after
+       extraction (ECO stage, before any round)
+   * - P11
+     - On r10 the ECO's first round (147 splits and repair_design near the
+       SRAM pins) ended its detailed route with 5,793 shorts after 64
+       iterations, and the second round stopped on a dont_touch net
+       (ODB-0373).
+     - serious
+     - No split into or out of an SRAM or from a dont_touch input; a round
+       is kept only if it routes clean and leaves nothing worse, otherwise
+       the last accepted database stands (section 11.4).
+     - the ECO stage on a copy of r10's routed database: round rejected,
+       routed database kept; run r11

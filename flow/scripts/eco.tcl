@@ -46,9 +46,29 @@ proc report_figures {tag} {
   set report $::reports_dir/eco_${tag}_electrical.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set file [open $report]
-  set count [regexp -all {VIOLATED} [read $file]]
+  set lines [split [read $file] "\n"]
   close $file
-  puts "eco $tag electrical violators $count (in $report)"
+  # An SRAM pin's own limits are below any routed load (0.03 pF on its data
+  # outputs); sign-off holds the listed SRAM pins to the constraints' limits
+  # instead, and no repair here can change them, so they are counted apart.
+  set count 0
+  set sram_pins 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+      continue
+    }
+    set instance_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set instance [$::block findInst $instance_name]
+    if {$instance eq "NULL"} {
+      set instance [$::block findInst [string map {[ \\[ ] \\]} $instance_name]]
+    }
+    if {$instance ne "NULL" && [[$instance getMaster] isBlock]} {
+      incr sram_pins
+    } else {
+      incr count
+    }
+  }
+  puts "eco $tag electrical violators $count, and $sram_pins on SRAM pins (in $report)"
   return $count
 }
 
@@ -132,6 +152,22 @@ proc split_candidates {instances target} {
     if {[llength [$net getITerms]] < 3} {
       continue
     }
+    # The SRAM pin nets and the nets into the SRAM buffers are dont_touch,
+    # and a split beside the SRAM pins left shorts on r10 that the router
+    # could not clear.
+    set in_net [[$inst findITerm A] getNet]
+    if {$in_net eq "NULL" || [$in_net isDoNotTouch]} {
+      continue
+    }
+    set at_sram 0
+    foreach iterm [concat [$net getITerms] [$in_net getITerms]] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set at_sram 1
+      }
+    }
+    if {$at_sram} {
+      continue
+    }
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} {
       continue
@@ -167,6 +203,7 @@ proc begin_round {} {
 # and the route tried again, five times at most.
 proc route_eco {route_args} {
   set reach [ord::microns_to_dbu 5.0]
+  set tries [setting ECO_ROUTE_TRIES 8]
   for {set try 1} {1} {incr try} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
@@ -175,7 +212,7 @@ proc route_eco {route_args} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$try > 5 || ![llength $pins]} {
+    if {$try > $tries || ![llength $pins]} {
       error $message
     }
     foreach {match pin} $pins {
@@ -236,6 +273,10 @@ proc end_round {tag} {
     }
   }
   global_route -end_incremental
+  if {![llength $changed]} {
+    puts "eco $tag: no net changed, nothing routed again"
+    return -1
+  }
   foreach name $changed {
     set net [$::block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -248,7 +289,11 @@ proc end_round {tag} {
   set route_args [list -output_drc $::reports_dir/eco_${tag}_drc.rpt -verbose 1]
   route_eco $route_args
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas
+    if {[catch {repair_antennas} message]} {
+      puts "eco $tag: repair_antennas stopped ($message); the round is rejected"
+      set ::antenna_repair_failed 1
+      break
+    }
     route_eco $route_args
   }
   puts "eco $tag drc [drt::detailed_route_num_drvs]"
@@ -354,14 +399,30 @@ proc timing_wns {} {
        [sta::time_sta_ui [sta::worst_slack_scene ff min]]
 }
 
+# A round is kept only if it routes without a DRC violation and leaves no
+# more electrical misses and no worse slack than it found. Otherwise the
+# stage ends there and the final database is the last accepted one: the
+# routed database if no round was kept. On r10 a round of 147 splits and
+# repair_design around the SRAM pins ended its detailed route with 5,793
+# shorts that 64 iterations did not reduce.
 set violators $violators_before
+set ::antenna_repair_failed 0
 set rounds_run 0
+set rejected ""
 lassign [timing_wns] setup_wns hold_wns
 for {set round 1} {$round <= 2} {incr round} {
   if {$violators == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
     puts "eco: nothing to repair before round $round"
     break
   }
+  set accepted_db [file join $results_dir eco_accepted.odb]
+  if {$round == 1} {
+    file copy -force [file join $results_dir [setting ECO_STAGE 6_4_route].odb] $accepted_db
+  } else {
+    write_db $accepted_db
+  }
+  set previous [list $violators $setup_wns $hold_wns]
+  set violators_was_round $violators
   remove_fillers
   begin_round
   set split_count 0
@@ -380,14 +441,113 @@ for {set round 1} {$round <= 2} {incr round} {
     restrict_cells
   }
   set violators [end_round round$round]
-  incr rounds_run
+  if {$violators < 0} {
+    # Nothing changed: the database is the one that the round started from.
+    set violators $violators_was_round
+    filler_placement $filler_cells
+    file delete $accepted_db
+    break
+  }
   lassign [timing_wns] setup_wns hold_wns
+  set drc [drt::detailed_route_num_drvs]
+  lassign $previous violators_was setup_was hold_was
+  if {$drc > 0 || $::antenna_repair_failed || $violators > $violators_was
+      || ($setup_wns < $setup_was && $setup_wns < 0) || ($hold_wns < $hold_was && $hold_wns < 0)} {
+    set rejected [format "round %d rejected: %d DRC violations, %d electrical misses (was %d), setup %.3f (was %.3f), hold %.3f (was %.3f)" \
+      $round $drc $violators $violators_was $setup_wns $setup_was $hold_wns $hold_was]
+    puts "eco: $rejected"
+    break
+  }
+  file delete $accepted_db
+  incr rounds_run
   filler_placement $filler_cells
+}
+
+# ----------------------------------------------------------------------------
+# Antenna round
+# ----------------------------------------------------------------------------
+
+# The route stage repairs antennas three times. A net still over the rule
+# gets diodes here, and only the nets that they join are routed again; on
+# r11 one net (a scan-data input, met1 side area ratio 545 against 400) was
+# left after the third round. The round is kept on the same terms as the
+# others.
+if {$rejected eq "" && [check_antennas] > 0} {
+  set accepted_db [file join $results_dir eco_accepted.odb]
+  write_db $accepted_db
+  set violators_was $violators
+  lassign [timing_wns] setup_was hold_was
+  # repair_antennas here works from the incremental global route, which
+  # read 46 violations where the routed wires have one and then reached the
+  # dont_touch SRAM nets (ODB-0373), so each violating pin gets a diode of
+  # its own beside its cell.
+  set report $reports_dir/antenna_eco_before.rpt
+  check_antennas -report_file $report
+  set file [open $report]
+  set net_name ""
+  set pin_name ""
+  set diode_pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set diode_pins $pin_name $net_name
+    }
+  }
+  close $file
+  remove_fillers
+  begin_round
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set count 0
+  dict for {pin_name net_name} $diode_pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin_name in the antenna report"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$count]
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend ::moved [$diode getName]
+    incr count
+    puts "eco: diode on $pin_name ($net_name)"
+  }
+  global_connect
+  set violators [end_round antenna]
+  if {$violators < 0} {
+    set violators $violators_was
+    file delete $accepted_db
+  } else {
+    lassign [timing_wns] setup_wns hold_wns
+    set drc [drt::detailed_route_num_drvs]
+    if {$drc > 0 || $::antenna_repair_failed || $violators > $violators_was
+        || ($setup_wns < $setup_was && $setup_wns < 0) || ($hold_wns < $hold_was && $hold_wns < 0)} {
+      set rejected [format "antenna round rejected: %d DRC violations, %d electrical misses (was %d), setup %.3f (was %.3f), hold %.3f (was %.3f)" \
+        $drc $violators $violators_was $setup_wns $setup_was $hold_wns $hold_was]
+      puts "eco: $rejected"
+    } else {
+      file delete $accepted_db
+      incr rounds_run
+    }
+  }
+  if {$rejected eq ""} {
+    filler_placement $filler_cells
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Fill and final database
 # ----------------------------------------------------------------------------
+
+# A rejected round leaves the last accepted database as the final one.
+if {$rejected ne ""} {
+  file rename -force $accepted_db [file join $results_dir 6_final.odb]
+  puts "eco: the final database is the one before the rejected round ($rounds_run rounds kept)"
+  puts "eco antennas on the rejected round [check_antennas -report_file $reports_dir/antenna_eco_rejected.rpt]"
+  exit 0
+}
 
 global_connect
 check_placement -verbose
