@@ -17,6 +17,19 @@ set global_parasitics [env_or GLOBAL_PARASITICS placement]
 set routed    [stage_tables $global_stage $global_parasitics]
 set extracted [stage_tables 6_final extracted]
 
+# Pin capacitance per net, for the whole-net figure, from the final
+# database at the slow corner
+set pin_caps [file join $extracted pin_caps.txt]
+set final_db [file join $results_dir 6_final.odb]
+if {![file readable $pin_caps] || [file mtime $pin_caps] < [file mtime $final_db]} {
+  set ::env(PIN_CAPS)    $pin_caps
+  set ::env(RESULTS_DIR) $results_dir
+  set ::env(STAGE)       6_final
+  if {[catch {exec openroad -exit -no_init -threads $threads scripts/pin_caps.tcl 2>@1} message]} {
+    fail "pin capacitance session failed: $message"
+  }
+}
+
 set guides {}
 if {$global_parasitics eq "global_routing"} {
   set guides [list --guides $routed/guides.txt]
@@ -39,4 +52,5 @@ exit [figures correlate \
   --cap-share     90 \
   --endpoints     500 \
   --slack-share   5 \
+  --pin-caps      $pin_caps \
   {*}$guides]

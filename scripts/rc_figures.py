@@ -558,11 +558,32 @@ def command_correlate(arguments):
     if missing:
         fail(f"{len(missing)} of {len(nets)} nets lack estimated or extracted parasitics, first {missing[0]}")
 
+    # The SPEF totals are wire capacitance, coupling included. The figure of
+    # the requirement is the whole net's, the pins' capacitance (the same at
+    # both stages) added to each side; the wire-only figure is given beside.
     relative = numpy.array([estimated[net][0] / extracted[net][0] - 1.0 for net in nets]) * 100.0
-    within = float(numpy.mean(numpy.abs(relative) <= arguments.cap_tolerance) * 100.0)
+    wire_within = float(numpy.mean(numpy.abs(relative) <= arguments.cap_tolerance) * 100.0)
+    pin_caps = {}
+    with Path(arguments.pin_caps).open() as table:
+        rows = [line.split() for line in table if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["net", "pin_cap_pf"]:
+        fail(f"{arguments.pin_caps} has no net header")
+    for row in rows[1:]:
+        if len(row) != 2:
+            fail(f"{arguments.pin_caps}: unparsed row: {' '.join(row)}")
+        pin_caps[plain(row[0])] = float(row[1])
+    missing = [net for net in nets if net not in pin_caps]
+    if missing:
+        fail(f"{len(missing)} of {len(nets)} nets have no pin capacitance, first {missing[0]}")
+    whole = numpy.array([(estimated[net][0] + pin_caps[net]) / (extracted[net][0] + pin_caps[net]) - 1.0
+                         for net in nets]) * 100.0
+    within = float(numpy.mean(numpy.abs(whole) <= arguments.cap_tolerance) * 100.0)
     print(f"rc_figures: capacitance at global route against extracted, {len(nets)} signal nets "
           f"with over {arguments.min_length:g} um of routed wire and the same pins")
-    print(f"  within {arguments.cap_tolerance:g}%: {within:.1f}% of nets (limit {arguments.cap_share:g}%)")
+    print(f"  whole net, pins included: within {arguments.cap_tolerance:g}% on {within:.1f}% of nets "
+          f"(limit {arguments.cap_share:g}%), median {percentile(whole, 50):+.1f}%")
+    print(f"  wire only: within {arguments.cap_tolerance:g}% on {wire_within:.1f}% of nets; "
+          f"the rest of this report is on the wire only")
     print(f"  estimate / extracted - 1: p5 {percentile(relative, 5):+.1f}%, median {percentile(relative, 50):+.1f}%, "
           f"p95 {percentile(relative, 95):+.1f}%, mean {numpy.mean(relative):+.1f}%")
     print(histogram(relative, [-50, -30, -20, -10, -5, 0, 5, 10, 20, 30, 50]))
@@ -727,6 +748,7 @@ def main():
     correlate.add_argument("--estimated", required=True)
     correlate.add_argument("--extracted", required=True)
     correlate.add_argument("--guides")
+    correlate.add_argument("--pin-caps", required=True)
     correlate.add_argument("--early-pins", required=True)
     correlate.add_argument("--late-pins", required=True)
     correlate.add_argument("--min-same", type=float, default=90.0)
