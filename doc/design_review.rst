@@ -216,7 +216,8 @@ and the run or test that covers it.
      - serious
      - Global route and antenna stages time with the Steiner estimate on
        the fitted table (section 11.1).
-     - RC correlation on the signed run (requirement 4); not measured yet
+     - run r11: 500 of 500 endpoints within 0.6 ns; capacitance within 10%
+       on 72.6% of nets (whole net) and 56.0% (wire only), against 90%
    * - P4
      - No stage repaired to a guard band, and the placement band of 0.70 ns
        was far above the placed slack of r04 (+0.118 ns).
@@ -231,8 +232,8 @@ and the run or test that covers it.
      - serious
      - Leaf clusters of ten sinks within 40 um; the ECO splits no clock
        net (sections 11.3 and 11.4).
-     - run r10 clock tree: 2 clock slew misses at the stage against 19 with
-       the builder's clustering; skew target still missed
+     - run r11: no stage after the tree edits a clock net, and no clock pin
+       misses the slew limit once extracted
    * - P6
      - The ECO removed the wiring of all 87,747 nets and routed the block
        again, which moved every net's timing.
@@ -240,7 +241,8 @@ and the run or test that covers it.
      - The ECO runs only where extraction misses, and routes again only the
        nets it changed, clearing the nets around a pin without access
        (section 11.4).
-     - the ECO stage of the signed run; not run yet
+     - run r11: no repair round was needed; the antenna round routed one
+       net again
    * - P7
      - No skew target was derived, and the global skew of ``clk`` was
        0.58 ns or more.
@@ -248,8 +250,9 @@ and the run or test that covers it.
      - Target of 0.50 ns at ss and 0.25 ns at ff (section 11.3). The
        causes are in run record r10: the ungated tree and the uneven depth
        of the gated trees, not the gated branches' means.
-     - ``scripts/clock_figures.tcl`` at each clock tree stage; missed on r10
-       (0.994 ns at ss)
+     - ``scripts/clock_figures.tcl`` at each clock tree stage; r11 tree
+       stage 0.659 ns at ss and 0.309 ns at ff (r10: 0.994 and 0.448), target
+       still missed
    * - P8
      - Mutant 18, ``test_mode`` inverted at the ring reset synchronizer's
        bypass, survived: at the minimum reset lengths in functional mode it

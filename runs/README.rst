@@ -104,18 +104,29 @@ without the SRAMs.
      - 0 router markers, 0 antenna, DRC and LVS not run
      - 714,810 placed
    * - r10
-     - 63d3b05, e2394a2 and the next
-     - global route (two generators)
-     - +0.490 Steiner estimate
+     - 63d3b05, e2394a2, c0a86b0
+     - detailed route (two generators); ECO stopped (ODB-0373)
+     - +0.520 extracted
      - 0
-     - +0.101 Steiner estimate
+     - +0.073 extracted
      - 0
-     - not routed
+     - 0 (route stage)
      - 631,758 at placement
+   * - r11
+     - 7d58100, 5307392, 0336e32
+     - sign-off (two generators)
+     - +0.450 extracted
+     - 0
+     - +0.073 extracted
+     - 0
+     - 0 (sign-off)
+     - 655,850 signed
 
-Runs r01 to r09 are of the three-generator design, r10 of the
-two-generator one (``r10_two_generators.rst``; stage lines in
-``reports/r10_stages.txt``).
+Runs r01 to r09 are of the three-generator design, r10 and r11 of the
+two-generator one (``r10_two_generators.rst`` and ``r11_signed.rst``; stage
+lines in ``reports/r10_stages.txt`` and ``reports/r11_stages.txt``, worst
+paths of r11 by mode and corner in ``reports/r11_worst_paths.txt``). r10's
+figures are of its ECO stage's extraction of the routed database.
 
 The RC study on r08's databases (``r08_rc_study.rst``) ran no stage of the
 flow; it re-estimated r08's databases only. The RC attempts on

@@ -252,6 +252,15 @@ Three changes follow, all ahead of run r11:
   (section 11.4).
 - The route stage's timing line uses the Steiner estimate.
 
+The ECO with the acceptance rule was then run on a copy of r10's routed
+database. It made the same first round, ended it with the same 5,793
+violations, rejected it and kept the routed database as the final one:
+
+.. code-block:: text
+
+   eco: round 1 rejected: 5793 DRC violations, 776 electrical misses (was 1361), setup -1.020 (was 0.520), hold 0.072 (was 0.073)
+   eco: the final database is the one before the rejected round (0 rounds kept)
+
 7. Not run and open
 ===================
 
