@@ -72,11 +72,12 @@ with the database that each one saves in the results folder.
      - ``6_1_cts.odb``
    * - ``grt``
      - ``grt.tcl``
-     - global route, repair on the routed layout
+     - global route, slew and capacitance repair on the global-route
+       estimate, timing repair on the Steiner estimate
      - ``6_2_grt.odb``
    * - ``antenna``
      - ``antenna.tcl``
-     - antenna diodes, repair with the diodes in place
+     - antenna diodes, repair as at global route with the diodes in place
      - ``6_3_antenna.odb``
    * - ``route``
      - ``route.tcl``
@@ -103,6 +104,41 @@ repair to the production cells. The delay cells are kept for hold repair,
 which starts after the clock tree. ``make check-views`` compares the timing
 model with the netlist and its parasitics, and reads each mode's SDC view
 alone.
+
+The table below gives the run times of run r11, which ran with 4 threads,
+8 for detailed route and ECO, while other jobs shared the machine. Run r11
+took over the placed database of run r10, so it gives no placement time.
+
+.. list-table:: Run times, run r11
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Note
+   * - ``cts``
+     - about 4
+     -
+   * - ``grt``
+     - 26
+     -
+   * - ``antenna``
+     - 18
+     -
+   * - ``route``
+     - 74
+     -
+   * - ``eco``
+     - 36
+     - extraction, one antenna round with one retry after DRT-1231
+   * - ``gds``
+     - under 1
+     -
+   * - ``views``
+     - 16
+     -
+   * - ``check-views``
+     - 6
+     - 2 threads
 
 3. Technology set-up
 ====================
@@ -263,9 +299,12 @@ Placement, clock tree and global route estimate wires with the per-layer R
 and C of ``flow/platform/layer_rc.tcl``, from which the platform script
 writes ``setRC.tcl``. The met1 to met4 and via values are fitted by
 ``scripts/rc_fit.tcl`` to OpenRCX extraction (maximum rules) of every net
-over 50 um on the final layout of run r08. li1 and met5 carry no signal wire
-of this block and keep values from the kit. Signal estimates average met1
-to met4, clock estimates met3 and met4. The table below gives the values.
+over 50 um on the final layout of run r08. Fitted again on the extraction of
+run r11, every value lies within 1.2% of the table (met2 capacitance
+0.1628 fF/um against 0.1648), so the table stands. li1 and met5 carry no
+signal wire of this block and keep values from the kit. Signal estimates
+average met1 to met4, clock estimates met3 and met4. The table below gives
+the values.
 
 .. list-table:: Per-layer wire model
    :header-rows: 1
@@ -332,6 +371,10 @@ which covers the slack that the block loses between that stage and sign-off.
 The bands are derived from the slack drift measured between stages on this
 block, in the specification's section on stage guard bands. The antenna
 stage repairs to the global-route band, since it works on the same estimate.
+The table below gives each band with the worst setup slack at ss that run
+r11 reached at the stage, and the drop of that slack from the stage to the
+extracted final layout (+0.450 ns). The placement figures are those of run
+r10's placed database, which r11 took over.
 
 .. list-table:: Setup guard bands
    :header-rows: 1
@@ -339,15 +382,26 @@ stage repairs to the global-route band, since it works on the same estimate.
    * - Stage
      - Band (ns)
      - Setting
+     - WNS, r11 (ns)
+     - WNS drop to final, r11 (ns)
    * - placement
      - 0.70
      - ``PLACE_SETUP_MARGIN``
+     - +0.746
+     - 0.295
    * - clock tree
      - 0.35
      - ``CTS_SETUP_MARGIN``
+     - +0.591
+     - 0.141
    * - global route and antenna
      - 0.25
      - ``GRT_SETUP_MARGIN``
+     - +0.444, +0.444
+     - -0.007
+
+Every stage of r11 met its band, and each drop stays inside the band of its
+stage.
 
 Placement aims its repair 0.10 ns above its band and repairs twice, because
 legalization takes back part of the first repair. Hold is repaired with a

@@ -20,28 +20,27 @@ test ports stand on the south edge. The function and the ports are given in
 the specification (PERCALE-CFR specification) and the interface document
 (PERCALE-CFR interface).
 
-The figures in these notes were measured on the final layout of run r09,
-whose die is 2,913.18 um by 1,466.08 um. The outline is frozen at
-2,874.08 um by 1,447.04 um for the current run, so every position and every
-figure marked r09 is replaced from that run's views. ``make views`` writes
-them, and ``make check-views`` checks them (section 12).
+The figures in these notes were measured on the final layout of run r11,
+whose die is the frozen outline of 2,874.08 um by 1,447.04 um. ``make views``
+writes the views that they come from, and ``make check-views`` checks them
+(section 12).
 
 2. Views
 ========
 
 ``make views`` writes the hand-off views from the final database into the
 ``views`` folder of the results. The table below lists them, with their
-size on run r09.
+size on run r11.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - File
      - Content
-     - Size (r09)
+     - Size (r11)
    * - ``percale_cfr.gds``
      - full layout, with the cell and SRAM layouts of the PDK merged in
-     - 140 MB
+     - 131 MB
    * - ``percale_cfr.lef``
      - abstract (section 9), with antenna areas on every pin
      - 51 kB
@@ -50,17 +49,17 @@ size on run r09.
      - 160 kB each
    * - ``percale_cfr.v``
      - gate netlist without supply pins, for timing and simulation
-     - 20 MB
+     - 18 MB
    * - ``percale_cfr_pwr.v``
      - gate netlist with ``vccd1`` and ``vssd1`` on every cell and SRAM, for
        LVS and power-aware simulation
-     - 28 MB
+     - 25 MB
    * - ``percale_cfr_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - OpenRCX parasitics with the maximum, nominal and minimum rules
-     - 93 to 94 MB each
+     - 84 to 86 MB each
    * - ``percale_cfr_func.sdc``, ``percale_cfr_shift.sdc``
      - constraints of each mode, standing alone (section 2.2)
-     - 85 kB each
+     - 87 kB each
    * - ``percale_cfr_pins.inc``
      - pin tables of section 3, written by ``scripts/pin_table.tcl``
      - 17 kB
@@ -108,10 +107,11 @@ built and all three corners loaded with their parasitics, so they hold
 plain SDC commands only and stand alone. The port budgets count from a
 reference pin inside the block, a register clock pin whose arrival stands
 for the mean at the port registers. Read on the netlist view with the SPEF
-of run r09, the SDC views give the sign-off figures exactly, as the table
-below shows. These slacks include SRAM paths, so they are estimates (section 11).
+of run r11, the SDC views give the sign-off figures to within 1 ps, as the
+table below shows. These slacks include SRAM paths, so they are estimates
+(section 11).
 
-.. list-table:: SDC views on the netlist, run r09, estimates (ns)
+.. list-table:: SDC views on the netlist, run r11, estimates (ns)
    :header-rows: 1
 
    * - Mode
@@ -120,21 +120,21 @@ below shows. These slacks include SRAM paths, so they are estimates (section 11)
      - Hold at ss
      - Hold at ff
    * - ``func``
-     - +0.275
-     - +3.463
-     - +0.396
-     - +0.065
+     - +0.450
+     - +3.577
+     - +0.424
+     - +0.073
    * - ``shift``
-     - +5.291
-     - +9.724
-     - +0.396
-     - +0.065
+     - +4.215
+     - +9.385
+     - +0.424
+     - +0.073
 
 3. Pins
 =======
 
 The pin table is generated from the final database and the abstract by
-``scripts/pin_table.tcl``, and the copy below is run r09's. The west and east
+``scripts/pin_table.tcl``, and the copy below is run r11's. The west and east
 pins are on met3 and the north and south pins on met2. Each interface stands
 as one group on its edge, which the floorplan places by query (the carrier
 input centred on the street at the west edge, the composite output at the
@@ -152,7 +152,7 @@ The block has one supply pair, ``vccd1`` and ``vssd1``, with met1 rails,
 met4 straps from north to south and met5 straps from west to east over the
 whole block, the SRAMs included. The met5 straps are the supply pins of the
 abstract and run the full width of the die, 3.2 um wide at a pitch of
-27.2 um for each net (53 of each on r09). The chip's met5 straps join them
+27.2 um for each net (52 of each on r11). The chip's met5 straps join them
 at the west and east edges at the same positions. The chip must not draw
 other met5 over the block.
 
@@ -165,17 +165,18 @@ analysis assumes 6 mW for each SRAM.
 The specification gives the block 3% of the supply for its static drop on
 each rail, measured from those strap ends. Drops add across levels, so the
 chip's own drop to the strap ends comes on top of the block's and must be
-held within the chip's share. Run r09 measured the figures below.
+held within the chip's share. Run r11 measured the figures below.
 
-.. list-table:: Power and IR drop, run r09
+.. list-table:: Power and IR drop, run r11
    :header-rows: 1
 
    * - Figure
      - Value
-   * - power, with 6 mW for each SRAM (estimate)
-     - 105.1 mW
+   * - power, with 6 mW for each SRAM on top of its Liberty power
+       (estimate)
+     - 108.4 mW
    * - static drop on ``vccd1``
-     - 0.27% (estimate)
+     - 0.28% (estimate)
    * - static drop on ``vssd1``
      - 0.27% (estimate)
    * - block limit on each rail
@@ -188,9 +189,9 @@ held within the chip's share. Run r09 measured the figures below.
 edge. Each drives a clock buffer beside its pin and then its own tree, and
 the 14 SRAM clock pins hang on the leaf nets of the ``clk`` tree. The timing
 models carry the insertion delay of each tree on its clock pin, and the table
-below gives the values of run r09 (rising edge, without derate).
+below gives the values of run r11 (rising edge, without derate).
 
-.. list-table:: Insertion delay, run r09 (ns)
+.. list-table:: Insertion delay, run r11 (ns)
    :header-rows: 1
 
    * - Clock
@@ -200,43 +201,48 @@ below gives the values of run r09 (rising edge, without derate).
      - Spread
    * - ``clk``
      - ss
-     - 3.120
-     - 4.172
-     - 1.052
+     - 2.982
+     - 3.685
+     - 0.703
    * - ``clk``
      - tt
-     - 1.729
-     - 2.367
-     - 0.638
+     - 1.656
+     - 2.092
+     - 0.436
    * - ``clk``
      - ff
-     - 1.151
-     - 1.565
-     - 0.414
+     - 1.103
+     - 1.397
+     - 0.294
    * - ``ring_clk``
      - ss
-     - 1.039
-     - 1.105
-     - 0.066
+     - 1.060
+     - 1.134
+     - 0.074
    * - ``ring_clk``
      - tt
-     - 0.589
-     - 0.632
-     - 0.043
+     - 0.600
+     - 0.648
+     - 0.048
    * - ``ring_clk``
      - ff
-     - 0.400
-     - 0.432
-     - 0.032
+     - 0.407
+     - 0.443
+     - 0.036
 
-With the 5% derate of the constraints, the register clock pins of ``clk``
-arrive at 3.627 ns on average at ss and 1.358 ns at ff, with a skew of
-1.017 ns and 0.402 ns. The SRAM clock pins arrive 0.219 ns (ss) and
-0.094 ns (ff) later than the registers on average, and these two figures are
-estimates (section 11). The spread of ``clk`` on r09 is wider than the tree
-built, because the ECO stage of that run split tree nets (run record r09),
-which the current ECO stage no longer does. The current run gives the
-figures that replace these.
+With the 5% derate of the constraints and the extracted parasitics of each
+corner, the register clock pins of ``clk`` arrive at 3.598 ns on average at
+ss and 1.349 ns at ff, with a skew of 0.727 ns and 0.301 ns. The
+``ring_clk`` registers arrive at 1.219 ns (ss) and 0.473 ns (ff), with a skew
+of 0.078 ns and 0.038 ns. The SRAM clock pins arrive 0.105 ns (ss) and
+0.052 ns (ff) later than the registers on average, and these two figures are
+estimates (section 11).
+
+On r11 the tree is the one that the clock tree stage built, because no later
+stage edits it. The ECO stage ran no repair round and added one antenna
+diode on a data net. The clock tree stage moved 72 clock sinks from upper
+levels of the tree to leaf nets and copied the driver of two overloaded tree
+nets.
 
 6. Port budgets
 ===============
@@ -291,7 +297,8 @@ is 40.0 ns in both. Setup uncertainty is 0.36 ns and hold uncertainty
 ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
 ``shift``, and they have no budget. The chip must hold them at those values
 in its own analysis too, because the timing models keep their arcs from the
-free analysis (``scan_en`` needs 16.6 ns of setup against ``clk`` at ss).
+free analysis (``scan_en`` needs 17.0 ns of setup against ``clk`` at ss on
+r11).
 The timing models give the internal side of every other budget at each
 corner.
 
@@ -329,9 +336,11 @@ chip that treats the resets as asynchronous can leave them out.
 Every flip-flop is a scan flip-flop, and every clock gate is open while
 ``scan_en`` is 1. Each clock domain has its own chains, so no chain changes
 clock. The chains are stitched by placement, so their lengths follow the
-layout. The table below gives them for run r09.
+layout. The table below gives them for run r11, traced through the netlist
+view from each ``scan_in`` to its ``scan_out``, and they agree with the chain
+report of the placement stage.
 
-.. list-table:: Scan chains, run r09
+.. list-table:: Scan chains, run r11
    :header-rows: 1
 
    * - Chain
@@ -341,11 +350,11 @@ layout. The table below gives them for run r09.
    * - 0 to 6
      - ``clk``
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
-     - 817 each
+     - 759 each
    * - 7
      - ``clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 814
+     - 758
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -354,7 +363,8 @@ layout. The table below gives them for run r09.
 Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
 Each ``scan_out`` is driven by a buffer of its own beside the pin. The
 chain order is written by the flow to ``scan_chains.txt`` in the reports
-folder.
+folder. On r11 the scan shift simulation of the own checks passed on all
+nine chains.
 
 9. Keep-outs and routing layers
 ===============================
@@ -373,9 +383,9 @@ must leave room to reach every pin on its layer from outside the edge.
 The abstract gives each input pin the gate area that its net reaches inside
 the block (``ANTENNAGATEAREA``), and each pin with a driver or diode the
 diffusion area on its net (``ANTENNADIFFAREA``). The values per pin are in
-the pin table (section 3), and the table below sums them up for run r09.
+the pin table (section 3), and the table below sums them up for run r11.
 
-.. list-table:: Antenna areas at the ports, run r09 (um2)
+.. list-table:: Antenna areas at the ports, run r11 (um2)
    :header-rows: 1
 
    * - Ports
@@ -383,9 +393,9 @@ the pin table (section 3), and the table below sums them up for run r09.
      - Diffusion area
    * - ``car_*``
      - 0.126 to 0.213
-     - 0.435 on 10 pins with a diode, else 0
+     - 0.435 on 5 pins with a diode, else 0
    * - ``ring_in_*``
-     - 0.126 to 0.197
+     - 0.126
      - 0
    * - ``clk``, ``ring_clk``
      - 0.852
@@ -397,20 +407,20 @@ the pin table (section 3), and the table below sums them up for run r09.
      - 0.213
      - 0
    * - ``scan_en``
-     - 0.426
+     - 0.495
      - 0
    * - ``scan_in[8:0]``
      - 0.126 to 0.495
      - 0
    * - ``dac_*``, ``ring_out_*``
      - 0
-     - 0.891
+     - 0.891, and 1.337 on ``dac_data[19]``
    * - ``scan_out[8:0]``
      - 0
      - 0.383
 
 The block's own wiring from each pin to its gates passes the antenna check
-of the block (0 nets on r09). The abstract gives no metal area of that
+of the block (0 nets on r11). The abstract gives no metal area of that
 wiring, so the chip's antenna check counts its own wire against the gate
 area alone.
 
@@ -421,12 +431,13 @@ The SRAM Liberty views of the PDK are typical only (tt, 1.8 V, 25 C). The
 flow uses them at every corner, and the constraints derate them by 10%.
 Every figure that rests on them is an estimate. These are the internal
 slack figures of the block (SRAM read and write paths, among them the worst
-setup path of the block in ``func``, which starts at the sine table), the
-SRAM clock-pin offsets of section 5, and the power and the IR drop of
-section 4, which assume 6 mW for each SRAM. No arc of
-the timing models passes through an SRAM, because every port is registered
-at the boundary. The models therefore carry no SRAM delay, and their
-clock-tree arcs include the SRAM pin loads only.
+setup path of ``func`` at ff, which starts at the sine table), the SRAM
+clock-pin offsets of section 5, and the power and the IR drop of section 4,
+which assume 6 mW for each SRAM. On r11 the worst setup path of ``func`` at
+ss runs between registers of the second stage's excess unit and touches no
+SRAM. No arc of the timing models passes through an SRAM, because every port
+is registered at the boundary. The models therefore carry no SRAM delay, and
+their clock-tree arcs include the SRAM pin loads only.
 
 12. View check
 ==============
@@ -444,10 +455,13 @@ each mode's SDC view alone on the netlist at ss and ff. A missing view, a
 table value that is not a number, or an unparsed line of the netlist
 figures stops the check with a non-zero exit.
 
-On run r09 the check compared 1,552 figures at each corner. The largest
-difference was 4 ps at ss, 3 ps at tt and 2 ps at ff, on ``scan_in[0]``.
+On run r11 the check passed at every corner. It compared 1,552 figures at
+each corner, and the largest difference was 8 ps at ss, 6 ps at tt and 4 ps
+at ff, each on the falling edge of ``scan_in[3]`` against ``clk``. Each SDC
+view read alone gave the figures of section 2.2.
 
-The check was seen to fail on bad inputs. With the rising setup constraint
+The check was seen to fail on bad inputs, on the views of run r09. These
+tests were not repeated on r11. With the rising setup constraint
 of ``car_valid`` in the ss model raised by 0.1 ns, it reported the two
 figures of that edge (against ``clk`` and ``ring_clk``) 0.100 ns apart and
 exited with status 1. It also stopped with status 1 on a views folder
