@@ -183,8 +183,10 @@ it (``make own-checks``). Every check passed except two:
 The record check failed only because the pending list still held the row
 for the missing record, which this run wrote; the row is removed. The
 electrical item is the SRAM pin of section 4, on the pending list. A
-second run without ``--record`` checks the record against the written row
-(see below).
+second full run without ``--record``, to check the record against the
+written row, had passed every check it had finished (LVS, IR, routing,
+timing, bench, coverage, mutants) when this record was written; its DRC,
+goals and record checks had not ended, so its verdict is not recorded.
 
 .. list-table:: Sign-off figures, r11
    :header-rows: 1

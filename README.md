@@ -19,8 +19,9 @@ The block is **not signed off**. The sign-off run of the final layout
 passed every check but two: electrical, with one SRAM output pin over its
 own capacitance limit (79.5 fF against 27.6 fF, on the pending list), and
 the record check, which failed only on a stale pending row that the run's
-own record made obsolete (the row is now removed). A second full run without `--record`, which checks the record against the
-written row, is described in `runs/r11_signed.rst`, section 5.
+own record made obsolete (the row is now removed). A second full run without `--record`, to check the record against the
+written row, had not finished its DRC and record checks when this was
+written, so its verdict is not recorded (`runs/r11_signed.rst`, section 5).
 
 The design has two pulse generators per stage, the count that the sizing
 rule gives once synthesis has counted the block. Its RTL and outline were
