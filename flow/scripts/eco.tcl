@@ -538,6 +538,151 @@ if {$rejected eq "" && [check_antennas] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM output round
+# ----------------------------------------------------------------------------
+
+# An SRAM data output has a capacitance limit of its own (27.6 fF at ss),
+# and its net, dont_touch, ends at a buffer a few rows away. On r11 global
+# route read the met4 edge out of one such pin's global-routing cell, which
+# three SRAM pins share, as full, and took the net 357 um along met3 round
+# the SRAM's north edge (79.5 fF), although free met4 tracks ran straight
+# up to its buffer 25 um away; detailed route follows its guides. A net on
+# an SRAM output pin over that limit after extraction gets guides of its
+# own: met4 in the pin's column of global-routing cells from the pin to the
+# row of its loads, met3 in the pin's cell, and every layer up to met3 over
+# the cells of its loads. Its wiring is removed and it alone is routed
+# again; the round is kept on the same terms as the others.
+
+# Index of the global-routing cell that holds a coordinate along one axis
+proc gcell_index {origins value} {
+  set index 0
+  for {set i 0} {$i < [llength $origins]} {incr i} {
+    if {[lindex $origins $i] <= $value} {
+      set index $i
+    }
+  }
+  return $index
+}
+
+# Box of global-routing cells from column c0 to c1 and row r0 to r1
+proc gcell_box {c0 c1 r0 r1} {
+  set xs $::gcell_x
+  set ys $::gcell_y
+  set x1 [expr {$c1 + 1 < [llength $xs] ? [lindex $xs [expr {$c1 + 1}]] : [[$::block getDieArea] xMax]}]
+  set y1 [expr {$r1 + 1 < [llength $ys] ? [lindex $ys [expr {$r1 + 1}]] : [[$::block getDieArea] yMax]}]
+  set box [odb::Rect]
+  $box init [lindex $xs $c0] [lindex $ys $r0] $x1 $y1
+  return $box
+}
+
+proc add_guide {net layer_name via_name box to_term} {
+  set tech [[ord::get_db] getTech]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $via_name] $box 0]
+  $guide setIsConnectedToTerm $to_term
+}
+
+# SRAM output pins over their capacitance limit, from the last extraction
+proc sram_capacitance_pins {} {
+  set report $::reports_dir/eco_sram_capacitance.rpt
+  report_check_types -max_capacitance -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+      continue
+    }
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$::block findITerm [string map {\\ ""} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin of the capacitance report not found"
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  close $file
+  return $pins
+}
+
+if {$rejected eq ""} {
+  set sram_pins [sram_capacitance_pins]
+  puts "eco: [llength $sram_pins] SRAM output pins over their capacitance limit"
+}
+if {$rejected eq "" && [llength $sram_pins]} {
+  set accepted_db [file join $results_dir eco_accepted.odb]
+  write_db $accepted_db
+  set violators_was $violators
+  lassign [timing_wns] setup_was hold_was
+  set grid [$block getGCellGrid]
+  set ::gcell_x [$grid getGridX]
+  set ::gcell_y [$grid getGridY]
+  foreach iterm $sram_pins {
+    set net [$iterm getNet]
+    set pin_layer ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set pin_layer [[$shape getTechLayer] getName]
+      }
+    }
+    if {$pin_layer ne "met4"} {
+      error "eco: SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on $pin_layer; the guide rule covers met4 pins only"
+    }
+    lassign [iterm_centre $iterm] px py
+    set column [gcell_index $::gcell_x $px]
+    set pin_row [gcell_index $::gcell_y $py]
+    set c0 $column
+    set c1 $column
+    set r0 $pin_row
+    set r1 $pin_row
+    set load_rows {}
+    set load_c0 $column
+    set load_c1 $column
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      lassign [iterm_centre $load] lx ly
+      set c [gcell_index $::gcell_x $lx]
+      lappend load_rows [gcell_index $::gcell_y $ly]
+      set load_c0 [expr {min($load_c0, $c)}]
+      set load_c1 [expr {max($load_c1, $c)}]
+    }
+    set load_rows [lsort -integer $load_rows]
+    set lr0 [lindex $load_rows 0]
+    set lr1 [lindex $load_rows end]
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    add_guide $net met4 met3 [gcell_box $column $column [expr {min($pin_row, $lr0)}] [expr {max($pin_row, $lr1)}]] 1
+    add_guide $net met3 met3 [gcell_box $column $column $pin_row $pin_row] 0
+    foreach layer {li1 met1 met2 met3 met4} {
+      add_guide $net $layer $layer [gcell_box $load_c0 $load_c1 $lr0 $lr1] [expr {$layer in {li1 met1}}]
+    }
+    puts "eco: [$net getName] from [[$iterm getInst] getName]/[[$iterm getMTerm] getName] guided up its column of global-routing cells and routed again"
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  route_eco [list -output_drc $reports_dir/eco_sram_drc.rpt -verbose 1]
+  puts "eco sram drc [drt::detailed_route_num_drvs]"
+  puts "eco sram antennas [check_antennas -report_file $reports_dir/antenna_eco_sram.rpt]"
+  extract_corners sram
+  set violators [report_figures sram]
+  lassign [timing_wns] setup_wns hold_wns
+  set drc [drt::detailed_route_num_drvs]
+  set sram_left [llength [sram_capacitance_pins]]
+  if {$drc > 0 || [check_antennas] > 0 || $violators > $violators_was || $sram_left >= [llength $sram_pins]
+      || ($setup_wns < $setup_was && $setup_wns < 0) || ($hold_wns < $hold_was && $hold_wns < 0)} {
+    set rejected [format "SRAM output round rejected: %d DRC violations, %d SRAM pins still over (was %d), %d electrical misses (was %d), setup %.3f (was %.3f), hold %.3f (was %.3f)" \
+      $drc $sram_left [llength $sram_pins] $violators $violators_was $setup_wns $setup_was $hold_wns $hold_was]
+    puts "eco: $rejected"
+  } else {
+    puts "eco: SRAM output round kept, $sram_left SRAM output pins still over their limit"
+    file delete $accepted_db
+    incr rounds_run
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Fill and final database
 # ----------------------------------------------------------------------------
 
