@@ -37,7 +37,7 @@ RTL           := $(shell python3 -c "import json; print(' '.join(json.load(open(
 BENCH         := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc flow/constraints/percale_cfr_shift.sdc
 
-.PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views flow \
+.PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views check-views-faults flow \
         bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
         bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures FORCE
 
@@ -159,6 +159,10 @@ check-views: views
 	      $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(RESULTS)_check_views_$${mode}_$$corner.log; \
 	  done; \
 	done
+
+# The model side of that check on bad inputs, each of which must fail it
+check-views-faults: check-views
+	scripts/check_views_faults.sh $(RESULTS)/views $(RESULTS)/reports
 
 # ----------------------------------------------------------------------------
 # Verification
