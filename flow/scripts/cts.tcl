@@ -313,6 +313,110 @@ foreach net [$block getNets] {
 }
 puts "cts: $clones tree drivers copied"
 
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The builder balances a clock gate's subtree against the free tree only
+# coarsely. On r11 at this stage (ss, placement estimate) the 166 registers
+# behind the register bank's gate arrived at 3.295 to 3.360 ns and the 226
+# behind the first stage's second pulse generator at 3.357 to 3.565 ns,
+# while the 3,337 registers of the free tree arrived at 3.473 to 3.954 ns
+# (mean 3.738): those two branches set the early end of a skew of 0.659 ns.
+# A gated branch whose mean arrival at ss lies more than CTS_GATE_BALANCE
+# before the mean of its clock's free tree gets a clock buffer on the gate's
+# output, beside the gate, which takes all the gate's loads; again, until
+# the branch lies within that distance, four buffers at most.
+set gate_balance    [setting CTS_GATE_BALANCE 0.15]
+set balance_buffer  [lsearch -inline $clock_buffers *clkbuf_8]
+
+# The clock gate above a register clock pin, through clock buffers only:
+# the gate's instance, "free" for the free tree, or "other" where another
+# cell stands in the way.
+proc branch_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set instance [$driver getInst]
+    if {[string match *lclkp* [[$instance getMaster] getName]]} {
+      return $instance
+    }
+    if {![is_clock_buffer $instance]} {
+      return other
+    }
+    set net [[$instance findITerm A] getNet]
+  }
+  return free
+}
+
+# Late rising arrival at ss of each register clock pin, by clock and branch
+proc branch_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_name [[$pin instance] cell]]
+    if {[string match *lclkp* $cell] || [[[ord::get_db] findMaster $cell] isBlock]} {
+      continue
+    }
+    set branch [branch_gate [sta::sta_to_db_pin $pin]]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ ss \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        dict lappend found [list $clock $branch] [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set balance_buffers 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set arrivals [branch_arrivals]
+  set late {}
+  dict for {key times} $arrivals {
+    lassign $key clock branch
+    if {$branch eq "free"} {
+      set free_mean($clock) [mean $times]
+    }
+  }
+  dict for {key times} $arrivals {
+    lassign $key clock branch
+    if {$branch in {free other} || ![info exists free_mean($clock)]} {
+      continue
+    }
+    set early [expr {$free_mean($clock) - [mean $times]}]
+    puts [format "cts: %s behind %s, %d registers, mean %.3f ns at ss, %.3f before the free tree" \
+      $clock [$branch getName] [llength $times] [mean $times] $early]
+    if {$early > $gate_balance} {
+      lappend late $branch
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  foreach gate $late {
+    set output [$gate getFirstOutput]
+    lassign [$gate getLocation] x y
+    insert_buffer \
+      -net         [[$output getNet] getName] \
+      -buffer_cell $balance_buffer \
+      -buffer_name gate_balance \
+      -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr balance_buffers
+  }
+}
+puts "cts: $balance_buffers clock buffers put behind early clock gates"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
