@@ -48,9 +48,10 @@ proc report_figures {tag} {
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
-  # An SRAM pin's own limits are below any routed load (0.03 pF on its data
-  # outputs); sign-off holds the listed SRAM pins to the constraints' limits
-  # instead, and no repair here can change them, so they are counted apart.
+  # SRAM pins are counted apart: sign-off holds the listed SRAM inputs to
+  # the constraints' transition limit, and no repair round here changes an
+  # SRAM net; a data output over its own capacitance limit (27.56 fF at ss)
+  # is left to the SRAM output round at the end of the stage.
   set count 0
   set sram_pins 0
   foreach line $lines {
