@@ -247,12 +247,16 @@ and the run or test that covers it.
      - No skew target was derived, and the global skew of ``clk`` was
        0.58 ns or more.
      - minor
-     - Target of 0.50 ns at ss and 0.25 ns at ff (section 11.3). The
-       causes are in run record r10: the ungated tree and the uneven depth
-       of the gated trees, not the gated branches' means.
-     - ``scripts/clock_figures.tcl`` at each clock tree stage; r11 tree
-       stage 0.659 ns at ss and 0.309 ns at ff (r10: 0.994 and 0.448), target
-       still missed
+     - Target of 0.50 ns at ss and 0.25 ns at ff (section 11.3). On r10
+       the early end was set by registers left on upper tree levels, and
+       on r11, once those moved to leaves, by two gated branches whose
+       mean arrival lay 0.27 and 0.41 ns before the free tree's. A gated
+       branch more than 0.15 ns early now gets clock buffers on its gate's
+       output (section 11.3).
+     - ``scripts/clock_figures.tcl`` at each clock tree stage and on the
+       extracted layout: tree stage 0.994, 0.659 and 0.481 ns at ss on r10,
+       r11 and r13 (0.448, 0.309 and 0.211 ns at ff); extracted figures of
+       r13 in its run record
    * - P8
      - Mutant 18, ``test_mode`` inverted at the ring reset synchronizer's
        bypass, survived: at the minimum reset lengths in functional mode it
@@ -293,3 +297,16 @@ and the run or test that covers it.
        the last accepted database stands (section 11.4).
      - the ECO stage on a copy of r10's routed database: round rejected,
        routed database kept; run r11
+   * - P12
+     - On r11 one SRAM data output (``dout0[13]`` of the second stage's
+       first pulse table) drove 79.5 fF at ss against the view's 27.56 fF:
+       global route read the met4 edge out of the pin's cell as full and
+       sent the net 357 um round the SRAM's north edge on met3, although
+       met4 tracks ran free to its buffer 25 um above, and detailed route
+       followed.
+     - serious
+     - The ECO ends with an SRAM output round: such a net gets guides up
+       its column of global-routing cells and alone is routed again
+       (section 11.4).
+     - a copy of r11's final database (the net routed straight up met4,
+       DRC 0); the ECO stage on r11's routed database (run r12); run r13

@@ -121,9 +121,19 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 655,850 signed
+   * - r12
+     - 8d7ab77
+     - ECO on r11's routed database (SRAM output round); electrical check
+     - +0.450 extracted
+     - 0
+     - +0.073 extracted
+     - 0
+     - 0 (ECO stage)
+     - as r11
 
 Runs r01 to r09 are of the three-generator design, r10 and r11 of the
-two-generator one (``r10_two_generators.rst`` and ``r11_signed.rst``; stage
+two-generator one (``r10_two_generators.rst``, ``r11_signed.rst`` and
+``r12_sram_round.rst``; stage
 lines in ``reports/r10_stages.txt`` and ``reports/r11_stages.txt``, worst
 paths of r11 by mode and corner in ``reports/r11_worst_paths.txt``). r10's
 figures are of its ECO stage's extraction of the routed database.
