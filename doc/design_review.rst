@@ -216,8 +216,9 @@ and the run or test that covers it.
      - serious
      - Global route and antenna stages time with the Steiner estimate on
        the fitted table (section 11.1).
-     - run r11: 500 of 500 endpoints within 0.6 ns; capacitance within 10%
-       on 72.6% of nets (whole net) and 56.0% (wire only), against 90%
+     - runs r11 and r13: 500 of 500 endpoints within 0.6 ns; capacitance
+       within 10% on 72.8% of nets (whole net) and 56.7% (wire only) on
+       r13, against 90%
    * - P4
      - No stage repaired to a guard band, and the placement band of 0.70 ns
        was far above the placed slack of r04 (+0.118 ns).
@@ -232,8 +233,8 @@ and the run or test that covers it.
      - serious
      - Leaf clusters of ten sinks within 40 um; the ECO splits no clock
        net (sections 11.3 and 11.4).
-     - run r11: no stage after the tree edits a clock net, and no clock pin
-       misses the slew limit once extracted
+     - runs r11 and r13: no stage after the tree edits a clock net, and no
+       clock pin misses the slew limit once extracted
    * - P6
      - The ECO removed the wiring of all 87,747 nets and routed the block
        again, which moved every net's timing.
@@ -284,8 +285,8 @@ and the run or test that covers it.
      - The global-route and antenna stages repair slew and capacitance on
        the global-route estimate, and time on the Steiner estimate
        (section 11.1).
-     - run r11: no slew or capacitance miss on a standard cell after
-       extraction (ECO stage, before any round)
+     - runs r11 and r13: no slew or capacitance miss on a standard cell
+       after extraction (ECO stage, before any round)
    * - P11
      - On r10 the ECO's first round (147 splits and repair_design near the
        SRAM pins) ended its detailed route with 5,793 shorts after 64

@@ -130,12 +130,22 @@ without the SRAMs.
      - 0
      - 0 (ECO stage)
      - as r11
+   * - r13
+     - f792882
+     - release: clean build, sign-off (SIGNOFF PASS)
+     - +0.436 extracted
+     - 0
+     - +0.075 extracted
+     - 0
+     - 0 (sign-off)
+     - 655,325 signed
 
 Runs r01 to r09 are of the three-generator design, r10 and r11 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst`` and
-``r12_sram_round.rst``; stage
-lines in ``reports/r10_stages.txt`` and ``reports/r11_stages.txt``, worst
-paths of r11 by mode and corner in ``reports/r11_worst_paths.txt``). r10's
+``r12_sram_round.rst``, and the release run ``r13_release.rst``; stage
+lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+``reports/r13_stages.txt``, worst paths of r11 and r13 by mode and corner
+in ``reports/r11_worst_paths.txt`` and ``reports/r13_worst_paths.txt``). r10's
 figures are of its ECO stage's extraction of the routed database.
 
 The RC study on r08's databases (``r08_rc_study.rst``) ran no stage of the
