@@ -68,7 +68,8 @@ with the database that each one saves in the results folder.
      - ``5_2_macro_buffers.odb``
    * - ``cts``
      - ``cts.tcl``
-     - clock trees, SRAM clock pins on the register tree, repair
+     - clock trees, SRAM clock pins on the register tree, gated branches
+       balanced against the free tree, repair
      - ``6_1_cts.odb``
    * - ``grt``
      - ``grt.tcl``
@@ -86,7 +87,7 @@ with the database that each one saves in the results folder.
    * - ``eco``
      - ``eco.tcl``, ``extract.tcl``
      - data nets split and repaired on extracted parasitics, changed nets
-       routed again
+       routed again, SRAM outputs over their limit routed again on guides
      - ``6_final.odb``
    * - ``gds``
      - ``finish.tcl``
@@ -103,42 +104,63 @@ functional constraints and the wire model of the platform, and restricts
 repair to the production cells. The delay cells are kept for hold repair,
 which starts after the clock tree. ``make check-views`` compares the timing
 model with the netlist and its parasitics, and reads each mode's SDC view
-alone.
+alone. ``make check-views-faults`` then runs that check on bad inputs, each
+of which must fail it.
 
-The table below gives the run times of run r11, which ran with 4 threads,
-8 for detailed route and ECO, while other jobs shared the machine. Run r11
-took over the placed database of run r10, so it gives no placement time.
+The table below gives the run times of run r13, the release run, which was
+built with ``make signoff`` from a clean checkout into an empty build folder.
+The stages ran with 4 threads, 8 for detailed route and ECO, while other jobs
+shared the machine. The whole build from the empty folder to the views took
+2 h 13 min. The last three rows are taken from the times of their logs.
 
-.. list-table:: Run times, run r11
+.. list-table:: Run times, run r13
    :header-rows: 1
 
    * - Stage
      - Time (min)
      - Note
+   * - ``platform``, ``synth``
+     - 2.5
+     -
+   * - ``floorplan``, ``scan``, ``pdn``
+     - 1
+     -
+   * - ``place``
+     - 15.3
+     -
+   * - ``macro_buffers``
+     - 0.6
+     -
    * - ``cts``
-     - about 4
+     - 3.5
      -
    * - ``grt``
-     - 26
+     - 26.6
      -
    * - ``antenna``
-     - 18
+     - 18.8
      -
    * - ``route``
-     - 74
+     - 48.4
      -
    * - ``eco``
-     - 36
-     - extraction, one antenna round with one retry after DRT-1231
+     - 4.1
+     - extraction only, no round ran
    * - ``gds``
      - under 1
      -
    * - ``views``
-     - 16
+     - 12
      -
-   * - ``check-views``
-     - 6
-     - 2 threads
+   * - ``check-views-faults``
+     - about 6
+     - with ``check-views``, 4 threads
+   * - own checks
+     - about 18
+     - scan shift, cell count, reset, floorplan, clock figures, generators
+   * - sign-off command
+     - 54
+     - 8 jobs, beside another sign-off run, DRC last to end
 
 3. Technology set-up
 ====================
@@ -300,11 +322,11 @@ and C of ``flow/platform/layer_rc.tcl``, from which the platform script
 writes ``setRC.tcl``. The met1 to met4 and via values are fitted by
 ``scripts/rc_fit.tcl`` to OpenRCX extraction (maximum rules) of every net
 over 50 um on the final layout of run r08. Fitted again on the extraction of
-run r11, every value lies within 1.2% of the table (met2 capacitance
-0.1628 fF/um against 0.1648), so the table stands. li1 and met5 carry no
-signal wire of this block and keep values from the kit. Signal estimates
-average met1 to met4, clock estimates met3 and met4. The table below gives
-the values.
+run r13 (12,080 nets), every value lies within 1.2% of the table (met2
+capacitance 0.1629 fF/um against 0.1648), so the table stands. li1 and met5
+carry no signal wire of this block and keep values from the kit. Signal
+estimates average met1 to met4, clock estimates met3 and met4. The table
+below gives the values.
 
 .. list-table:: Per-layer wire model
    :header-rows: 1
@@ -372,9 +394,9 @@ The bands are derived from the slack drift measured between stages on this
 block, in the specification's section on stage guard bands. The antenna
 stage repairs to the global-route band, since it works on the same estimate.
 The table below gives each band with the worst setup slack at ss that run
-r11 reached at the stage, and the drop of that slack from the stage to the
-extracted final layout (+0.450 ns). The placement figures are those of run
-r10's placed database, which r11 took over.
+r13 reached at the stage, and the drop of that slack from the stage to the
+sign-off of the extracted final layout (+0.436 ns). Detailed route and the
+ECO extraction repair to no band and are listed for the drift.
 
 .. list-table:: Setup guard bands
    :header-rows: 1
@@ -382,26 +404,42 @@ r10's placed database, which r11 took over.
    * - Stage
      - Band (ns)
      - Setting
-     - WNS, r11 (ns)
-     - WNS drop to final, r11 (ns)
+     - WNS, r13 (ns)
+     - WNS drop to final, r13 (ns)
    * - placement
      - 0.70
      - ``PLACE_SETUP_MARGIN``
      - +0.746
-     - 0.295
+     - 0.310
    * - clock tree
      - 0.35
      - ``CTS_SETUP_MARGIN``
-     - +0.591
-     - 0.141
-   * - global route and antenna
+     - +0.592
+     - 0.156
+   * - global route
      - 0.25
      - ``GRT_SETUP_MARGIN``
-     - +0.444, +0.444
-     - -0.007
+     - +0.443
+     - 0.007
+   * - antenna
+     - 0.25
+     - ``GRT_SETUP_MARGIN``
+     - +0.443
+     - 0.007
+   * - detailed route
+     -
+     -
+     - +0.443
+     - 0.007
+   * - ECO, extracted before any round
+     -
+     -
+     - +0.436
+     - 0.000
 
-Every stage of r11 met its band, and each drop stays inside the band of its
-stage.
+Every stage of r13 met its band, and each drop stays inside the band of its
+stage. No ECO round ran on r13, so the extracted layout before the ECO is the
+signed one.
 
 Placement aims its repair 0.10 ns above its band and repairs twice, because
 legalization takes back part of the first repair. Hold is repaired with a

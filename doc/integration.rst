@@ -20,24 +20,26 @@ test ports stand on the south edge. The function and the ports are given in
 the specification (PERCALE-CFR specification) and the interface document
 (PERCALE-CFR interface).
 
-The figures in these notes were measured on the final layout of run r11,
-whose die is the frozen outline of 2,874.08 um by 1,447.04 um. ``make views``
-writes the views that they come from, and ``make check-views`` checks them
-(section 12).
+The figures in these notes were measured on the final layout of run r13,
+the release run, whose die is the frozen outline of 2,874.08 um by
+1,447.04 um. Run r13 was built by ``make signoff`` from a clean checkout into
+an empty build folder, and its sign-off and own checks passed. ``make views``
+writes the views that the figures come from, and ``make check-views`` checks
+them (section 12).
 
 2. Views
 ========
 
 ``make views`` writes the hand-off views from the final database into the
 ``views`` folder of the results. The table below lists them, with their
-size on run r11.
+size on run r13.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - File
      - Content
-     - Size (r11)
+     - Size (r13)
    * - ``percale_cfr.gds``
      - full layout, with the cell and SRAM layouts of the PDK merged in
      - 131 MB
@@ -107,11 +109,11 @@ built and all three corners loaded with their parasitics, so they hold
 plain SDC commands only and stand alone. The port budgets count from a
 reference pin inside the block, a register clock pin whose arrival stands
 for the mean at the port registers. Read on the netlist view with the SPEF
-of run r11, the SDC views give the sign-off figures to within 1 ps, as the
+of run r13, the SDC views give the sign-off figures to within 2 ps, as the
 table below shows. These slacks include SRAM paths, so they are estimates
 (section 11).
 
-.. list-table:: SDC views on the netlist, run r11, estimates (ns)
+.. list-table:: SDC views on the netlist, run r13, estimates (ns)
    :header-rows: 1
 
    * - Mode
@@ -120,21 +122,21 @@ table below shows. These slacks include SRAM paths, so they are estimates
      - Hold at ss
      - Hold at ff
    * - ``func``
-     - +0.450
-     - +3.577
-     - +0.424
-     - +0.073
+     - +0.436
+     - +3.523
+     - +0.431
+     - +0.075
    * - ``shift``
-     - +4.215
-     - +9.385
-     - +0.424
-     - +0.073
+     - +4.097
+     - +9.354
+     - +0.431
+     - +0.075
 
 3. Pins
 =======
 
 The pin table is generated from the final database and the abstract by
-``scripts/pin_table.tcl``, and the copy below is run r11's. The west and east
+``scripts/pin_table.tcl``, and the copy below is run r13's. The west and east
 pins are on met3 and the north and south pins on met2. Each interface stands
 as one group on its edge, which the floorplan places by query (the carrier
 input centred on the street at the west edge, the composite output at the
@@ -152,22 +154,24 @@ The block has one supply pair, ``vccd1`` and ``vssd1``, with met1 rails,
 met4 straps from north to south and met5 straps from west to east over the
 whole block, the SRAMs included. The met5 straps are the supply pins of the
 abstract and run the full width of the die, 3.2 um wide at a pitch of
-27.2 um for each net (52 of each on r11). The chip's met5 straps join them
+27.2 um for each net (52 of each on r13). The chip's met5 straps join them
 at the west and east edges at the same positions. The chip must not draw
 other met5 over the block.
 
 The static IR figure feeds each rail from ideal sources at both ends of
 every met5 strap, half a strap width inside the die edge, as listed in the
 sign-off configuration's feed points. ``make power-sources`` writes them from
-the power grid and fails when they differ from the committed list. The
-analysis assumes 6 mW for each SRAM.
+the power grid and fails when they differ from the committed list. On r13
+it wrote 104 points on each net, two for each of the 52 straps, and they
+matched the list. The analysis assumes 6 mW for each SRAM.
 
 The specification gives the block 3% of the supply for its static drop on
 each rail, measured from those strap ends. Drops add across levels, so the
 chip's own drop to the strap ends comes on top of the block's and must be
-held within the chip's share. Run r11 measured the figures below.
+held within the chip's share. The sign-off of run r13 measured the figures
+below.
 
-.. list-table:: Power and IR drop, run r11
+.. list-table:: Power and IR drop, run r13
    :header-rows: 1
 
    * - Figure
@@ -176,9 +180,9 @@ held within the chip's share. Run r11 measured the figures below.
        (estimate)
      - 108.4 mW
    * - static drop on ``vccd1``
-     - 0.28% (estimate)
+     - 0.28%, 4.99 mV (estimate)
    * - static drop on ``vssd1``
-     - 0.27% (estimate)
+     - 0.27%, 4.81 mV (estimate)
    * - block limit on each rail
      - 3%
 
@@ -189,9 +193,9 @@ held within the chip's share. Run r11 measured the figures below.
 edge. Each drives a clock buffer beside its pin and then its own tree, and
 the 14 SRAM clock pins hang on the leaf nets of the ``clk`` tree. The timing
 models carry the insertion delay of each tree on its clock pin, and the table
-below gives the values of run r11 (rising edge, without derate).
+below gives the values of run r13 (rising edge, without derate).
 
-.. list-table:: Insertion delay, run r11 (ns)
+.. list-table:: Insertion delay, run r13 (ns)
    :header-rows: 1
 
    * - Clock
@@ -201,48 +205,54 @@ below gives the values of run r11 (rising edge, without derate).
      - Spread
    * - ``clk``
      - ss
-     - 2.982
-     - 3.685
-     - 0.703
+     - 3.166
+     - 3.697
+     - 0.531
    * - ``clk``
      - tt
-     - 1.656
-     - 2.092
-     - 0.436
+     - 1.780
+     - 2.097
+     - 0.317
    * - ``clk``
      - ff
-     - 1.103
-     - 1.397
-     - 0.294
+     - 1.181
+     - 1.400
+     - 0.219
    * - ``ring_clk``
      - ss
-     - 1.060
-     - 1.134
-     - 0.074
+     - 1.054
+     - 1.132
+     - 0.078
    * - ``ring_clk``
      - tt
-     - 0.600
+     - 0.597
      - 0.648
-     - 0.048
+     - 0.051
    * - ``ring_clk``
      - ff
-     - 0.407
+     - 0.405
      - 0.443
-     - 0.036
+     - 0.038
 
 With the 5% derate of the constraints and the extracted parasitics of each
-corner, the register clock pins of ``clk`` arrive at 3.598 ns on average at
-ss and 1.349 ns at ff, with a skew of 0.727 ns and 0.301 ns. The
-``ring_clk`` registers arrive at 1.219 ns (ss) and 0.473 ns (ff), with a skew
-of 0.078 ns and 0.038 ns. The SRAM clock pins arrive 0.105 ns (ss) and
-0.052 ns (ff) later than the registers on average, and these two figures are
-estimates (section 11).
+corner, the register clock pins of ``clk`` arrive at 3.604 ns on average at
+ss and 1.351 ns at ff, with a skew of 0.551 ns and 0.221 ns. The
+``ring_clk`` registers arrive at 1.216 ns (ss) and 0.473 ns (ff), with a skew
+of 0.082 ns and 0.040 ns. The SRAM clock pins arrive 0.090 ns (ss) and
+0.047 ns (ff) later than the registers on average, and these two figures are
+estimates (section 11). The own checks of run r13 measured these figures
+with the SPEF views at ss and ff.
 
-On r11 the tree is the one that the clock tree stage built, because no later
-stage edits it. The ECO stage ran no repair round and added one antenna
-diode on a data net. The clock tree stage moved 72 clock sinks from upper
-levels of the tree to leaf nets and copied the driver of two overloaded tree
-nets.
+On r13 the tree is the one that the clock tree stage built, because no later
+stage edits it. The ECO stage found nothing to repair, so none of its rounds
+ran and the routed wiring stands as detailed route left it. The clock tree
+stage moved 72 clock sinks from upper levels of the tree to leaf nets and
+copied the driver of two overloaded tree nets. It then balanced the gated
+branches (specification section 11.3). On the stage's own estimate at ss,
+the registers behind the clock gate of the first stage's second pulse
+generator and behind the register bank's gate arrived 0.270 ns and 0.404 ns
+before the free tree. Three clock buffers behind those two gates brought
+them to 0.083 ns and 0.018 ns before it.
 
 6. Port budgets
 ===============
@@ -298,7 +308,7 @@ is 40.0 ns in both. Setup uncertainty is 0.36 ns and hold uncertainty
 ``shift``, and they have no budget. The chip must hold them at those values
 in its own analysis too, because the timing models keep their arcs from the
 free analysis (``scan_en`` needs 17.0 ns of setup against ``clk`` at ss on
-r11).
+r13).
 The timing models give the internal side of every other budget at each
 corner.
 
@@ -336,11 +346,11 @@ chip that treats the resets as asynchronous can leave them out.
 Every flip-flop is a scan flip-flop, and every clock gate is open while
 ``scan_en`` is 1. Each clock domain has its own chains, so no chain changes
 clock. The chains are stitched by placement, so their lengths follow the
-layout. The table below gives them for run r11, traced through the netlist
-view from each ``scan_in`` to its ``scan_out``, and they agree with the chain
-report of the placement stage.
+layout. The table below gives them for run r13, as the scan shift simulation
+of the own checks found them on the final database, and they agree with the
+chain report of the placement stage.
 
-.. list-table:: Scan chains, run r11
+.. list-table:: Scan chains, run r13
    :header-rows: 1
 
    * - Chain
@@ -363,8 +373,8 @@ report of the placement stage.
 Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
 Each ``scan_out`` is driven by a buffer of its own beside the pin. The
 chain order is written by the flow to ``scan_chains.txt`` in the reports
-folder. On r11 the scan shift simulation of the own checks passed on all
-nine chains.
+folder. On r13 the scan shift simulation passed on all nine chains, each
+with a shift latency equal to its length.
 
 9. Keep-outs and routing layers
 ===============================
@@ -383,9 +393,9 @@ must leave room to reach every pin on its layer from outside the edge.
 The abstract gives each input pin the gate area that its net reaches inside
 the block (``ANTENNAGATEAREA``), and each pin with a driver or diode the
 diffusion area on its net (``ANTENNADIFFAREA``). The values per pin are in
-the pin table (section 3), and the table below sums them up for run r11.
+the pin table (section 3), and the table below sums them up for run r13.
 
-.. list-table:: Antenna areas at the ports, run r11 (um2)
+.. list-table:: Antenna areas at the ports, run r13 (um2)
    :header-rows: 1
 
    * - Ports
@@ -393,7 +403,7 @@ the pin table (section 3), and the table below sums them up for run r11.
      - Diffusion area
    * - ``car_*``
      - 0.126 to 0.213
-     - 0.435 on 5 pins with a diode, else 0
+     - 0.435 on 7 pins with a diode, else 0
    * - ``ring_in_*``
      - 0.126
      - 0
@@ -420,7 +430,7 @@ the pin table (section 3), and the table below sums them up for run r11.
      - 0.383
 
 The block's own wiring from each pin to its gates passes the antenna check
-of the block (0 nets on r11). The abstract gives no metal area of that
+of the block (0 nets on r13). The abstract gives no metal area of that
 wiring, so the chip's antenna check counts its own wire against the gate
 area alone.
 
@@ -433,7 +443,7 @@ Every figure that rests on them is an estimate. These are the internal
 slack figures of the block (SRAM read and write paths, among them the worst
 setup path of ``func`` at ff, which starts at the sine table), the SRAM
 clock-pin offsets of section 5, and the power and the IR drop of section 4,
-which assume 6 mW for each SRAM. On r11 the worst setup path of ``func`` at
+which assume 6 mW for each SRAM. On r13 the worst setup path of ``func`` at
 ss runs between registers of the second stage's excess unit and touches no
 SRAM. No arc of the timing models passes through an SRAM, because every port
 is registered at the boundary. The models therefore carry no SRAM delay, and
@@ -455,15 +465,21 @@ each mode's SDC view alone on the netlist at ss and ff. A missing view, a
 table value that is not a number, or an unparsed line of the netlist
 figures stops the check with a non-zero exit.
 
-On run r11 the check passed at every corner. It compared 1,552 figures at
+On run r13 the check passed at every corner. It compared 1,552 figures at
 each corner, and the largest difference was 8 ps at ss, 6 ps at tt and 4 ps
 at ff, each on the falling edge of ``scan_in[3]`` against ``clk``. Each SDC
 view read alone gave the figures of section 2.2.
 
-The check was seen to fail on bad inputs, on the views of run r09. These
-tests were not repeated on r11. With the rising setup constraint
-of ``car_valid`` in the ss model raised by 0.1 ns, it reported the two
-figures of that edge (against ``clk`` and ``ring_clk``) 0.100 ns apart and
-exited with status 1. It also stopped with status 1 on a views folder
-without the ss model, on a model with the table value ``-1.7x998``, on a
-netlist figure ``3.6x``, and when the netlist figures were missing.
+The check was first seen to fail on bad inputs by hand, on the views of run
+r09. Those tests are now the target ``make check-views-faults``
+(``scripts/check_views_faults.sh``), which runs ``make check-views`` first
+and then the model side at ss on copies of the abstract, the ss model and
+the netlist figures. The unchanged copy must pass, and each bad copy must
+stop the check with status 1 for the expected cause. On r13 all six cases
+ended as expected and the target exited with status 0. With the rising
+setup constraint of ``car_valid`` in the ss model raised by 0.1 ns (from
+-2.349 ns to -2.249 ns), the check reported a difference of 0.100 ns on the
+rising edge of ``car_valid`` and exited with status 1. It also stopped with
+status 1 on a views folder without the ss model, on a model with the table
+value ``2.x43930``, on a netlist figure ``3.6x``, and when the netlist
+figures were missing.

@@ -169,7 +169,7 @@ The sign-off command ran on the final layout with ``--record`` (8 cores,
      - +4.10 ns
    * - Electrical
      - 1 SRAM output over its limit (79.5 fF)
-     - clean, worst SRAM output 12.7 fF against 27.56 fF
+     - clean, worst SRAM output 11.7 fF against 27.56 fF
    * - DRC, LVS, antennas
      - clean, clean, 0
      - clean, clean, 0
