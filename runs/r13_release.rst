@@ -206,7 +206,18 @@ figure alone.
 The release run (``signoff run --release``, 12 cores) then ran on the same
 layout against r13's record:
 
-Its verdict is given here once the run ends.
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 2025 s
+   PASS  drc          3 of 3 items passed, 3112 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS percale_cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow no open item, and none was found: every check
+passed, the record check included (19 of 19 figures within its bounds),
+in 55 minutes. The pending list holds two targets of the requirements and
+the specification (section 9), which are not checks of the sign-off
+command.
 
 7. Requirements 3 to 5
 ======================

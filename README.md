@@ -21,8 +21,9 @@ build folder, with the flow and design of commit `f792882`. Its sign-off
 verdict is **SIGNOFF PASS**: 29 checks passed, and frozen, rebuilt,
 levels, faults and record had nothing to judge (the record was written by
 that run). The figures below are that run's (`runs/r13_release.rst`).
-The release run of the sign-off command (`signoff run --release`) is
-recorded in the same run record, section 6.
+`signoff run --release` on the same layout, against that record, also
+gives **SIGNOFF PASS** (30 checks, the record included; run record,
+section 6).
 
 Signed off: function and goals, timing in both modes at ss, tt and ff,
 electrical, DRC, LVS, antennas, IR drop, power, equivalence, crossings,
