@@ -15,9 +15,10 @@ and the SRAMs; the met5 grid is hidden).
 
 ## Release 1.0
 
-Release 1.0 is the layout of run r13, built with
+Release 1.0 is commit `16e5da6` (tag `v1.0`). Its layout is that of run r13, built with
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout into an empty
-build folder, with the flow and design of commit `f792882`. Its sign-off
+build folder, with the flow and design of commit `f792882` (the release
+commit differs from it in records and documents only). Its sign-off
 verdict is **SIGNOFF PASS**: 29 checks passed, and frozen, rebuilt,
 levels, faults and record had nothing to judge (the record was written by
 that run). The figures below are that run's (`runs/r13_release.rst`).
