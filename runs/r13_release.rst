@@ -21,9 +21,10 @@ changed in two places:
   SRAM data output that is over the view's own capacitance limit
   (section 11.4, run record r12).
 
-The checkout was taken at commit ``8d7ab77``, and the two later flow
-commits (``0681fc3`` for the clock tree and ``f792882``, which changed only
-a comment in the ECO script) were pulled into it while placement ran, so
+The checkout was taken at commit ``8d7ab77``, and the three later commits
+(``c8df04b``, a make target for the check of the views; ``0681fc3``, the
+clock tree; ``f792882``, a comment in the ECO script and documents) were
+pulled into it while placement ran, so
 every stage from the clock tree on ran on the files of ``f792882``. The
 earlier stages' inputs are the same at both commits. The make was stopped
 in its own checks, after the views, and the checkout was moved beside the
