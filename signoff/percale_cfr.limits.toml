@@ -88,8 +88,10 @@ max    = 0
 figure = "bench_peak_to_pulse_cycles"
 max    = 24
 
-# Outline fixed at RTL freeze (46% starting utilization, 2:1 west to east),
-# held as a ceiling on the die area
+# Outline fixed at RTL freeze with two pulse generators per stage: 46%
+# starting utilization, 2:1 west to east, die 2,874.08 x 1,447.04 um
+# (4,158,909 um2). The band admits no change of one row or one site column.
 [[goal]]
 figure = "die_area_um2"
-max    = 4.271e6
+min    = 4.1585e6
+max    = 4.1593e6
