@@ -18,9 +18,35 @@ ROUTE_THREADS ?= 8
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# The block's own values come from design.json and its design configuration
+# (flow/design.tcl), and every name below follows from them.
+DESIGN_VALUE  := tclsh flow/scripts/design_value.tcl
+design_json    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
+
+DESIGN        := $(call design_json,['top'].split())
+PLATFORM      := $(call design_json,['platform'].split())
+RTL           := $(call design_json,['files'])
+BENCH         := $(call design_json,['bench']['files'])
+FLOW_MODE     := $(shell $(DESIGN_VALUE) flow_mode)
+MODES         := $(shell $(DESIGN_VALUE) -keys mode_constraints)
+SDCS          := $(foreach mode,$(MODES),$(shell $(DESIGN_VALUE) -key $(mode) mode_constraints))
+FLOW_SDC      := $(shell $(DESIGN_VALUE) -key $(FLOW_MODE) mode_constraints)
+VIEW_CORNERS  := $(shell $(DESIGN_VALUE) view_corners)
+
+ifeq ($(strip $(DESIGN)),)
+$(error design.json names no top module)
+endif
+ifeq ($(strip $(FLOW_SDC)),)
+$(error flow/design.tcl names no constraints for the flow mode)
+endif
+
 PLATFORM_DIR  := build/platform
-SYNTH_DIR     := build/synth/results/sky130hd/percale_cfr/base
-RESULTS       := build/percale_cfr
+SYNTH_DIR     := build/synth/results/$(PLATFORM)/$(DESIGN)/base
+RESULTS       := build/$(DESIGN)
 STAMPS        := build/stamps
 VIEWS         := build/views
 
@@ -31,14 +57,12 @@ export ROUTE_THREADS
 
 OPENROAD      := openroad -exit -no_init -threads $(THREADS)
 STAMP         := scripts/stamp.sh
-SIGNOFF       := signoff run signoff/percale_cfr.toml
+SIGNOFF       := signoff run signoff/$(DESIGN).toml
 
-RTL           := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH         := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-SETTINGS      := flow/scripts/settings.tcl flow/constraints/percale_cfr_func.sdc flow/constraints/percale_cfr_shift.sdc
+SETTINGS      := flow/scripts/settings.tcl flow/design.tcl design.json $(SDCS)
 
 .PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views check-views-faults flow \
-        bench ci ci-signoff ci-flow ci-early ci-checks signoff own-checks \
+        bench ci ci-reuse ci-signoff ci-flow ci-early ci-checks signoff own-checks \
         bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures FORCE
 
 all: gds views
@@ -50,10 +74,13 @@ all: gds views
 # A stage is redone when the content of its inputs changes, never for a
 # date alone, so a build folder restored from a cache keeps what it can.
 $(STAMPS)/platform: FORCE
-	@$(STAMP) $@ flow/platform/make_platform.tcl flow/platform/layer_rc.tcl
+	@$(STAMP) $@ flow/platform/make_platform.tcl flow/platform/layer_rc.tcl design.json
 
 $(STAMPS)/synth: $(STAMPS)/platform FORCE
-	@$(STAMP) $@ $(RTL) flow/config.mk flow/constraints/percale_cfr_func.sdc $(STAMPS)/platform
+	@$(STAMP) $@ $(RTL) flow/config.mk $(FLOW_SDC) $(STAMPS)/platform
+
+$(STAMPS)/floorplan: FORCE
+	@$(STAMP) $@ flow/floorplan.tcl $(SETTINGS)
 
 $(STAMPS)/eco: FORCE
 	@$(STAMP) $@ flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETTINGS)
@@ -83,7 +110,7 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan
-	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(RESULTS)_floorplan.log
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(RESULTS)_floorplan.log
 
 $(RESULTS)/3_scan.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/scan
 	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(RESULTS)_scan.log
@@ -127,33 +154,33 @@ gds: $(RESULTS)/6_final.gds
 # Parasitics and timing model in sessions of their own for each corner, so
 # that no view takes another corner's delays, then the constraints of each
 # mode. The GDS is the finish stage's stream, which holds the SRAM layouts.
-$(RESULTS)/views/percale_cfr.gds: $(RESULTS)/6_final.gds $(STAMPS)/views scripts/pin_table.tcl
-	for corner in ss tt ff; do \
+$(RESULTS)/views/$(DESIGN).gds: $(RESULTS)/6_final.gds $(STAMPS)/views scripts/pin_table.tcl
+	for corner in $(VIEW_CORNERS); do \
 	  for step in parasitics model; do \
 	    VIEW_STEP=$$step VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 \
 	      | tee $(RESULTS)_views_$${step}_$$corner.log; \
 	  done; \
 	done
-	for mode in func shift; do \
+	for mode in $(MODES); do \
 	  VIEW_STEP=constraints VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl 2>&1 \
 	    | tee $(RESULTS)_views_$$mode.log; \
 	done
-	DATABASE=$(RESULTS)/6_final.odb ABSTRACT=$(RESULTS)/views/percale_cfr.lef \
-	  PINS=$(RESULTS)/views/percale_cfr_pins.inc $(OPENROAD) scripts/pin_table.tcl
+	DATABASE=$(RESULTS)/6_final.odb ABSTRACT=$(RESULTS)/views/$(DESIGN).lef \
+	  PINS=$(RESULTS)/views/$(DESIGN)_pins.inc $(OPENROAD) scripts/pin_table.tcl
 	cp $(RESULTS)/6_final.gds $@
 
-views: $(RESULTS)/views/percale_cfr.gds
+views: $(RESULTS)/views/$(DESIGN).gds
 
 # The timing model of each corner against the netlist and its SPEF at the
 # ports, and each mode's SDC read alone
 check-views: views
-	for corner in ss tt ff; do \
+	for corner in $(VIEW_CORNERS); do \
 	  for side in netlist model; do \
 	    CHECK_SIDE=$$side CHECK_CORNER=$$corner VIEWS_DIR=$(RESULTS)/views \
 	      $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(RESULTS)_check_views_$${side}_$$corner.log; \
 	  done; \
 	done
-	for mode in func shift; do \
+	for mode in $(MODES); do \
 	  for corner in ss ff; do \
 	    CHECK_SIDE=constraints CHECK_MODE=$$mode CHECK_CORNER=$$corner VIEWS_DIR=$(RESULTS)/views \
 	      $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(RESULTS)_check_views_$${mode}_$$corner.log; \
@@ -184,16 +211,20 @@ rc-figures: eco
 	tclsh scripts/rc_correlation.tcl
 
 bench-generators:
-	scripts/bench_generators.sh
+	tests/bench_generators.sh
 
 reset-xcheck:
-	scripts/reset_xcheck.sh
+	tests/reset_xcheck.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff ci-flow ci-early ci-checks
+ci: ci-reuse ci-signoff ci-flow ci-early ci-checks
+
+# The reusable part of the flow names nothing of this block
+ci-reuse:
+	python3 scripts/check_reuse.py
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
@@ -206,7 +237,7 @@ ci-early: place
 ci-checks: place
 	python3 model/check_model.py
 	python3 model/halfband_design.py
-	scripts/reset_xcheck.sh
+	tests/reset_xcheck.sh
 	$(OPENROAD) scripts/check_floorplan.tcl
 	scripts/scan_shift.sh $(RESULTS)/5_place.odb
 
@@ -216,22 +247,22 @@ ci-checks: place
 
 # The feed points in the sign-off configuration must match the built grid.
 power-sources: $(RESULTS)/4_pdn.odb
-	DATABASE=$< SOURCES=build/percale_cfr.power.toml $(OPENROAD) scripts/power_sources.tcl
-	diff build/percale_cfr.power.toml signoff/percale_cfr.power.toml
+	DATABASE=$< SOURCES=build/$(DESIGN).power.toml $(OPENROAD) scripts/power_sources.tcl
+	diff build/$(DESIGN).power.toml signoff/$(DESIGN).power.toml
 
 # Checks that the sign-off command does not make, on the final layout
 own-checks: gds views power-sources
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb
-	python3 scripts/cell_count.py $(RESULTS)/views/percale_cfr.v --json build/final_cell_count.json
-	scripts/reset_xcheck.sh $(RESULTS)/views/percale_cfr.v
+	python3 scripts/cell_count.py $(RESULTS)/views/$(DESIGN).v --json build/final_cell_count.json
+	tests/reset_xcheck.sh $(RESULTS)/views/$(DESIGN).v
 	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	SPEF_SS=$(RESULTS)/views/percale_cfr_ss.spef SPEF_FF=$(RESULTS)/views/percale_cfr_ff.spef \
+	SPEF_SS=$(RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(RESULTS)/views/$(DESIGN)_ff.spef \
 	  $(OPENROAD) scripts/clock_figures.tcl
-	scripts/bench_generators.sh
+	tests/bench_generators.sh
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views own-checks
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/synth build/percale_cfr build/percale_cfr_*.log build/stamps build/views build/signoff
+	rm -rf build/synth $(RESULTS) $(RESULTS)_*.log build/stamps build/views build/signoff

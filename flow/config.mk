@@ -11,20 +11,25 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # Design and folders
 # ----------------------------------------------------------------------------
 
-export DESIGN_NAME      = percale_cfr
-export PLATFORM         = sky130hd
+# Top module, platform and SRAM masters from design.json, constraints of
+# the flow mode from the design configuration
+design_json = $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))$(1)))")
+
+export DESIGN_NAME     := $(call design_json,['top'].split())
+export PLATFORM        := $(call design_json,['platform'].split())
 export PLATFORM_DIR     = $(PROJECT_DIR)/build/platform
 export WORK_HOME        = $(PROJECT_DIR)/build/synth
 export NUM_CORES        = 4
 
 export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE         = $(PROJECT_DIR)/flow/constraints/percale_cfr_func.sdc
+FLOW_MODE              := $(shell cd $(PROJECT_DIR) && tclsh flow/scripts/design_value.tcl flow_mode)
+export SDC_FILE        := $(PROJECT_DIR)/$(shell cd $(PROJECT_DIR) && tclsh flow/scripts/design_value.tcl -key $(FLOW_MODE) mode_constraints)
 
 # ----------------------------------------------------------------------------
 # SRAM macros
 # ----------------------------------------------------------------------------
 
-SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_MACROS := $(call design_json,['macros'])
 
 # The LEF and Liberty are the platform's run-time copies, and the SRAMs have
 # a typical view only, which the platform uses at every corner.

@@ -14,9 +14,9 @@ set block [ord::get_db_block]
 
 # The same resources as the global route stage, which is routed again here
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1      0.45
-set_global_routing_layer_adjustment met2      0.35
-set_global_routing_layer_adjustment met3-met4 0.10
+dict for {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 pin_access
 global_route -congestion_iterations 30 -allow_congestion
@@ -47,10 +47,10 @@ set_dont_touch [get_nets $sram_nets]
 # ----------------------------------------------------------------------------
 
 # The diodes load their nets, so slew, setup and hold are repaired again.
-set setup_margin [setting GRT_SETUP_MARGIN 0.25]
-set hold_margin  [setting HOLD_MARGIN      0.10]
+set setup_margin [setting GRT_SETUP_MARGIN $grt_setup_band]
+set hold_margin  [setting HOLD_MARGIN      $hold_margin]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 # Slew and capacitance on the global-route estimate, timing on the Steiner
 # estimate, as in the global-route stage.
 global_route -start_incremental

@@ -32,11 +32,12 @@ foreach clock [all_clocks] {
 }
 
 # Dummy loads stop the tree builder with CTS-0118 once two corners are
-# loaded, so it balances without them. Leaf clusters are kept smaller than
-# the builder's own choice (20 sinks, 50 um), because its leaf nets of 11 to
-# 17 sinks reached 0.47 to 0.57 ns of transition at ss once routed.
-set cluster_size     [setting CTS_CLUSTER_SIZE     10]
-set cluster_diameter [setting CTS_CLUSTER_DIAMETER 40]
+# loaded, so it balances without them. The leaf clusters of the design
+# configuration are kept smaller than the builder's own choice (20 sinks,
+# 50 um), whose larger leaf nets broke the clock transition limit at ss
+# once routed.
+set cluster_size     [setting CTS_CLUSTER_SIZE     $cts_cluster_size]
+set cluster_diameter [setting CTS_CLUSTER_DIAMETER $cts_cluster_diameter]
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
@@ -157,7 +158,7 @@ puts "cts: $moved_sinks sinks moved from upper levels to leaf nets"
 # Each SRAM clock pin joins the leaf net of its clock that passes nearest to
 # it. Leaf nets are found from the clock pin through the tree's buffers only,
 # so that no SRAM lands behind a clock gate.
-set sram_buffer_distance 150
+set sram_buffer_distance $cts_sram_reach
 dict for {clock pins} $sram_clock_pins {
   set port [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
   set pending [list [$port getNet]]
@@ -231,8 +232,8 @@ dict for {clock pins} $sram_clock_pins {
 # away, carried 0.32 pF and reached 0.52 ns at global route. Such a net keeps
 # its near loads, and a copy of its driver, fed from the same net and placed
 # among the far loads, takes the others at the same depth of the tree.
-set clock_slew_target [setting CTS_CLOCK_SLEW_TARGET 0.40]
-set clone_distance    [setting CTS_CLONE_DISTANCE    150]
+set clock_slew_target [setting CTS_CLOCK_SLEW_TARGET $cts_clock_slew_target]
+set clone_distance    [setting CTS_CLONE_DISTANCE    $cts_clone_distance]
 estimate_parasitics -placement
 set clones 0
 foreach net [$block getNets] {
@@ -318,16 +319,14 @@ puts "cts: $clones tree drivers copied"
 # ----------------------------------------------------------------------------
 
 # The builder balances a clock gate's subtree against the free tree only
-# coarsely. On r11 at this stage (ss, placement estimate) the 166 registers
-# behind the register bank's gate arrived at 3.295 to 3.360 ns and the 226
-# behind the first stage's second pulse generator at 3.357 to 3.565 ns,
-# while the 3,337 registers of the free tree arrived at 3.473 to 3.954 ns
-# (mean 3.738): those two branches set the early end of a skew of 0.659 ns.
-# A gated branch whose mean arrival at ss lies more than CTS_GATE_BALANCE
-# before the mean of its clock's free tree gets a clock buffer on the gate's
-# output, beside the gate, which takes all the gate's loads; again, until
-# the branch lies within that distance, four buffers at most.
-set gate_balance    [setting CTS_GATE_BALANCE 0.15]
+# coarsely. On run r11 two gated branches arrived 0.41 and 0.27 ns before
+# the mean of the free tree at this stage (ss, placement estimate), and
+# set the early end of a skew of 0.659 ns. A gated branch whose mean
+# arrival at ss lies more than the gate balance of the design configuration
+# before the mean of its clock's free tree gets a clock buffer on the
+# gate's output, beside the gate, which takes all the gate's loads. This
+# repeats until the branch lies within that distance, four buffers at most.
+set gate_balance    [setting CTS_GATE_BALANCE $cts_gate_balance]
 set balance_buffer  [lsearch -inline $clock_buffers *clkbuf_8]
 
 # The clock gate above a register clock pin, through clock buffers only:
@@ -417,7 +416,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "cts: $balance_buffers clock buffers put behind early clock gates"
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -427,17 +426,17 @@ detailed_placement
 # The constraints are read again, so that the port delays count from the
 # mean arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Extracted hold slack at ff came out 0.04 ns under the flow's estimate, so
-# hold is repaired with a margin of 0.1 ns in every stage.
-set setup_margin [setting CTS_SETUP_MARGIN 0.35]
-set hold_margin  [setting HOLD_MARGIN      0.10]
+# Setup to the clock-tree guard band, and hold with the margin that every
+# stage repairs to
+set setup_margin [setting CTS_SETUP_MARGIN $cts_setup_band]
+set hold_margin  [setting HOLD_MARGIN      $hold_margin]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells

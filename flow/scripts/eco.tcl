@@ -9,9 +9,9 @@ open_stage [setting ECO_STAGE 6_4_route]
 set_thread_count [setting ROUTE_THREADS 8]
 set block [ord::get_db_block]
 
-set slew_target  [setting ECO_SLEW_TARGET   0.45]
-set setup_margin [setting ECO_SETUP_MARGIN  0.05]
-set hold_margin  [setting ECO_HOLD_MARGIN   0.05]
+set slew_target  [setting ECO_SLEW_TARGET   $eco_slew_target]
+set setup_margin [setting ECO_SETUP_MARGIN  $eco_setup_margin]
+set hold_margin  [setting ECO_HOLD_MARGIN   $eco_hold_margin]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -142,7 +142,7 @@ proc split_candidates {instances target} {
   set found {}
   foreach inst $instances {
     set master [$inst getMaster]
-    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [$master getName]]} {
+    if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf)_[0-9]+$} [$master getName]]} {
       continue
     }
     set out [$inst findITerm X]
@@ -257,7 +257,7 @@ proc end_round {tag} {
       lappend locked $instance
     }
   }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
   detailed_placement
   foreach instance $locked {
     $instance setPlacementStatus PLACED
@@ -499,7 +499,7 @@ if {$rejected eq "" && [check_antennas] > 0} {
   close $file
   remove_fillers
   begin_round
-  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diode_master [[ord::get_db] findMaster $diode_cell]
   set count 0
   dict for {pin_name net_name} $diode_pins {
     set iterm [$block findITerm $pin_name]

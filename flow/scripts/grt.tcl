@@ -16,9 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The lower layers lose more capacity, because the rails, the SRAM pins and
 # the pin access crowd them. These are set here and not before placement,
 # since the placer reads them too and would inflate every cell.
-set_global_routing_layer_adjustment met1      0.45
-set_global_routing_layer_adjustment met2      0.35
-set_global_routing_layer_adjustment met3-met4 0.10
+dict for {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -37,10 +37,10 @@ global_route \
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 
-set setup_margin [setting GRT_SETUP_MARGIN 0.25]
-set hold_margin  [setting HOLD_MARGIN      0.10]
+set setup_margin [setting GRT_SETUP_MARGIN $grt_setup_band]
+set hold_margin  [setting HOLD_MARGIN      $hold_margin]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Timing here uses the Steiner estimate on the fitted layer table, not the
 # global-route estimate, which joins every pin to its gcell centre by a met1

@@ -13,8 +13,22 @@ set block [ord::get_db_block]
 # channels are hundreds of microns long. Ending them on an SRAM input left a
 # gate area too small for any number of diodes to meet the antenna rule, and
 # starting them on an SRAM output loaded it beyond its 0.028 pF limit.
-set buffer_cell  sky130_fd_sc_hd__buf_4
-set pin_distance 10.0
+# Clock pins are left to the clock tree, and the master's Liberty view
+# names them.
+set buffer_cell  $sram_pin_buffer
+set pin_distance $sram_pin_reach
+
+set clock_pins [dict create]
+foreach master $sram_masters {
+  foreach lib_pin [get_lib_pins */$master/*] {
+    if {[get_property $lib_pin is_register_clock]} {
+      dict set clock_pins $master,[get_full_name $lib_pin] 1
+    }
+  }
+}
+if {![dict size $clock_pins]} {
+  error "macro_buffers: no SRAM clock pin found in the Liberty views"
+}
 
 set buffered 0
 foreach inst [$block getInsts] {
@@ -24,11 +38,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[[$iterm getMTerm] getName] in {clk0 clk1}} continue
+    if {[dict exists $clock_pins [[$inst getMaster] getName],[[$iterm getMTerm] getName]]} continue
 
     # Nets held by a tie cell beside the pin need no buffer
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_cell} continue
 
     # Outward from the edge that the pin stands on
     set pin [$iterm getBBox]
@@ -67,7 +81,7 @@ puts "macro_buffers: $buffered SRAM pins buffered"
 # Legalization
 # ----------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

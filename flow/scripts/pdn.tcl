@@ -10,28 +10,33 @@ read_db [file join $results_dir 3_scan.odb]
 # Supply nets
 # ----------------------------------------------------------------------------
 
-# The rails take the SRAMs' own names, so their pins join without renaming.
-add_global_connection -net vccd1 -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net vssd1 -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+# The SRAMs' supply pins, found in their masters, join the rails with the
+# cells' own.
+set macro_power  {}
+set macro_ground {}
+foreach master $sram_masters {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    switch [$mterm getSigType] {
+      POWER  { lappend macro_power  [$mterm getName] }
+      GROUND { lappend macro_ground [$mterm getName] }
+    }
+  }
+}
+set power_pins  [join [concat VPWR VPB [lsort -unique $macro_power]] |]
+set ground_pins [join [concat VGND VNB [lsort -unique $macro_ground]] |]
+add_global_connection -net $power_net  -inst_pattern .* -pin_pattern "^($power_pins)\$" -power
+add_global_connection -net $ground_net -inst_pattern .* -pin_pattern "^($ground_pins)\$" -ground
 global_connect
 
-set_voltage_domain -name CORE -power vccd1 -ground vssd1
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
-# met1 rails, met4 straps north to south, met5 straps west to east over the
-# whole block. The met5 straps run to the west and east edges of the die and
-# are the supply pins that the chip's straps join.
-set rail_width   0.48
-set met4_width   1.60
-set met4_pitch   27.14
-set met4_offset  13.57
-set met5_width   3.20
-set met5_pitch   27.20
-set met5_offset  13.60
-
+# met1 rails, met4 straps north to south and met5 straps west to east over
+# the whole block, at the widths and pitches of the design configuration.
+# The met5 straps run to the die's edges and are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -offset $met4_offset
@@ -46,9 +51,8 @@ add_pdn_connect -grid core -layers {met4 met5}
 # The met5 straps pass over each SRAM and join the met4 sides of its supply
 # ring. The halo keeps the core's met4 straps clear of the SRAM pins, which
 # stand on met4 along the faces.
-set sram_halo 8.0
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
+  -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
@@ -57,8 +61,8 @@ pdngen
 # Checks
 # ----------------------------------------------------------------------------
 
-check_power_grid -net vccd1
-check_power_grid -net vssd1
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
 
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -12,27 +12,27 @@ open_stage 4_pdn
 
 # Each constant input gets a tie cell of its own beside it, so that no tie
 # net runs across the die (the SRAM write masks are tied).
-repair_tie_fanout -separation 0 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
-repair_tie_fanout -separation 0 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
+repair_tie_fanout -separation 0 [get_lib_pins */$tie_cell/LO]
+repair_tie_fanout -separation 0 [get_lib_pins */$tie_cell/HI]
 
 # Synthesis buffers are removed, and the timing-driven placer buffers again
 # where the placement needs it.
 remove_buffers
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# The scan enable and the synchronized reset each reach over 5,000 pins.
-# They are buffered as trees before placement, because unbuffered they made
-# every repair pass of the placer re-reduce their wires, for most of an hour.
+# High-fanout nets such as the scan enable and a synchronized reset, with
+# over 5,000 pins each, are buffered as trees before placement. Unbuffered,
+# they made every repair pass of the placer re-reduce their wires, for most
+# of an hour.
 repair_design -pre_placement
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Routability-driven placement inflated the cells of this flat block and
-# packed the rest, so it is left off. The density leaves room in the street
-# for the buffers of repair and of the clock tree.
-set place_density 0.50
+# Routability-driven placement inflated the cells of a flat block with
+# SRAMs and packed the rest, so it is left off. The density of the design
+# configuration leaves room for the buffers of repair and of the clock tree.
 global_placement -timing_driven -density $place_density
 save_stage 5_1_global_place
 
@@ -55,7 +55,7 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # A tie cell beside some cells breaks the n-well spacing rule, so it keeps
 # a site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 
@@ -65,12 +65,11 @@ optimize_mirroring
 
 # The band covers the slack that the placed estimate loses by sign-off,
 # as derived in the specification (stage guard bands).
-set setup_margin [setting PLACE_SETUP_MARGIN 0.70]
-set repair_margin [expr {$setup_margin + 0.10}]
+set setup_margin [setting PLACE_SETUP_MARGIN $place_setup_band]
+set repair_margin [expr {$setup_margin + $place_band_extra}]
 
-# Legalization took back 0.09 ns of the repair on run r10's first trial, so
-# the repair aims 0.10 ns above the band and runs again on the legal
-# placement.
+# Legalization takes back part of the repair, so the repair aims above the
+# band and runs again on the legal placement.
 foreach pass {1 2} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $repair_margin -repair_tns 100

@@ -15,13 +15,17 @@ set block [ord::get_db_block]
 
 # Every flip-flop becomes its scan twin of the same drive (dfxtp_1 to
 # sdfxtp_1, edfxtp_1 to sedfxtp_1), with the same name and connections.
-# The test enable joins scan_en, and the scan inputs stay open until the
-# chains are stitched by placement. OpenROAD's scan_replace finds no twin in
-# these libraries, and the masters differ in pin count, so each instance is
-# created anew.
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-  error "scan: scan_en drives nothing"
+# The test enable joins the scan enable port, and the scan inputs stay
+# open until the chains are stitched by placement. OpenROAD's scan_replace
+# finds no twin in these libraries, and the masters differ in pin count, so
+# each instance is created anew.
+set enable_port [$block findBTerm $scan_enable]
+if {$enable_port eq "NULL"} {
+  error "scan: no port $scan_enable"
+}
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  error "scan: $scan_enable drives nothing"
 }
 
 set swapped [dict create]
@@ -54,7 +58,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
-  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCE] connect $enable_net
   dict incr swapped "[$master getName] -> $twin_name"
 }
 

@@ -19,19 +19,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keyed by the database name, whose escapes differ from the timer's
+# Keyed by the database name, whose escapes differ from the timer's. The
+# chain plan of the design configuration names the clocks.
+set scan_clocks [dict keys $scan_chains]
 set domain_of [dict create]
-foreach clock {clk ring_clk} {
+foreach clock $scan_clocks {
   foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
     dict set domain_of [[sta::sta_to_db_inst $cell] getName] $clock
   }
 }
 
-set members [dict create clk {} ring_clk {}]
+set members [dict create]
+foreach clock $scan_clocks {
+  dict set members $clock {}
+}
 foreach inst $scan_flops {
   set name [$inst getName]
   if {![dict exists $domain_of $name]} {
-    error "scan: $name is clocked by neither clk nor ring_clk"
+    error "scan: $name is clocked by none of $scan_clocks"
   }
   dict lappend members [dict get $domain_of $name] $inst
 }
@@ -45,7 +50,15 @@ foreach inst $scan_flops {
 # that capture from the other clock and the reset synchronizer stages whose
 # data input is tied.
 set first_stages [dict create]
-foreach {launch capture} {clk ring_clk ring_clk clk} {
+set clock_pairs {}
+foreach launch $scan_clocks {
+  foreach capture $scan_clocks {
+    if {$launch ne $capture} {
+      lappend clock_pairs $launch $capture
+    }
+  }
+}
+foreach {launch capture} $clock_pairs {
   foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                       -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set endpoint [get_property $path_end endpoint]
@@ -58,7 +71,7 @@ foreach inst $scan_flops {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]} {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]} {
       dict set first_stages [$inst getName] 1
     }
   }
@@ -104,25 +117,23 @@ proc serpentine {insts band} {
   return $order
 }
 
-set band      [expr {round(20.0 * $dbu)}]
-set max_chain 1000
+set band [expr {round(20.0 * $dbu)}]
 
-# clk flip-flops go to chains 0 to 7 in strips of equal count from west to
-# east, ring_clk flip-flops to chain 8.
+# Each clock's flip-flops go to its chains in strips of equal count from
+# west to east, and the chains are numbered in the plan's order.
 set chains {}
-set clk_flops [lmap entry [lsort -integer -index 1 [lmap inst [dict get $members clk] { list $inst {*}[centre $inst] }]] { lindex $entry 0 }]
-set strip [expr {int(ceil([llength $clk_flops] / 8.0))}]
-if {$strip > $max_chain} {
-  error "scan: $strip flip-flops a chain is over the $max_chain allowed"
+set chain 0
+dict for {clock count} $scan_chains {
+  set flops [lmap entry [lsort -integer -index 1 [lmap inst [dict get $members $clock] { list $inst {*}[centre $inst] }]] { lindex $entry 0 }]
+  set strip [expr {int(ceil([llength $flops] / double($count)))}]
+  if {$strip > $scan_chain_limit} {
+    error "scan: $strip $clock flip-flops a chain is over the $scan_chain_limit allowed"
+  }
+  for {set part 0} {$part < $count} {incr part} {
+    lappend chains [list $chain $clock [serpentine [lrange $flops [expr {$part * $strip}] [expr {($part + 1) * $strip - 1}]] $band]]
+    incr chain
+  }
 }
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend chains [list $chain clk [serpentine [lrange $clk_flops [expr {$chain * $strip}] [expr {($chain + 1) * $strip - 1}]] $band]]
-}
-set ring_flops [dict get $members ring_clk]
-if {[llength $ring_flops] > $max_chain} {
-  error "scan: [llength $ring_flops] ring_clk flip-flops are over the $max_chain allowed"
-}
-lappend chains [list 8 ring_clk [serpentine $ring_flops $band]]
 
 # Falling-edge flip-flops shift first, and the chain ends on a register
 # that is no synchronizer first stage.
@@ -184,17 +195,20 @@ proc unused {inst} {
 }
 
 set report [open [file join $reports_dir scan_chains.txt] w]
-set tie_master  [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set tie_master  [[ord::get_db] findMaster $tie_cell]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
 foreach entry $chains {
   lassign $entry chain clock order
   set order [arrange $order]
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
+  set input_port [$block findBTerm "$scan_in_port\[$chain\]"]
+  if {$input_port eq "NULL"} {
+    error "scan: no port $scan_in_port\[$chain\] for chain $chain"
+  }
+  set net [$input_port getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
+    set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    $input_port connect $net
   }
   set length 0
   set previous [centre [lindex $order 0]]
@@ -208,9 +222,12 @@ foreach entry $chains {
   }
 
   # The port was tied low until now. Its tie goes once nothing else uses it.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net  [$scan_out getNet]
-  $scan_out disconnect
+  set output_port [$block findBTerm "$scan_out_port\[$chain\]"]
+  if {$output_port eq "NULL"} {
+    error "scan: no port $scan_out_port\[$chain\] for chain $chain"
+  }
+  set tie_net  [$output_port getNet]
+  $output_port disconnect
   if {$tie_net ne "NULL" && [tie_only $tie_net]} {
     foreach iterm [$tie_net getITerms] {
       set tie [$iterm getInst]
@@ -224,20 +241,20 @@ foreach entry $chains {
 
   # The chain drives the port through a buffer of its own beside the pin,
   # as every other output does.
-  set port_net [$block findNet "scan_out\[$chain\]"]
+  set port_net [$block findNet "$scan_out_port\[$chain\]"]
   if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    set port_net [odb::dbNet_create $block "$scan_out_port\[$chain\]"]
   } else {
-    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    set port_net [odb::dbNet_create $block "${scan_out_port}_port_$chain"]
   }
-  $scan_out connect $port_net
-  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  $output_port connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "${scan_out_port}_buffer_$chain"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
-  set pin  [[lindex [$scan_out getBPins] 0] getBBox]
+  set pin  [[lindex [$output_port getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 

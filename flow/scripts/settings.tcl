@@ -15,14 +15,26 @@ proc setting {name default} {
 # Design and folders
 # ----------------------------------------------------------------------------
 
-set design_name   percale_cfr
+# The block's own values: its design configuration, and its top module and
+# SRAM masters from design.json
+set design_config [setting DESIGN_TCL flow/design.tcl]
+set design_json   [setting DESIGN_JSON   design.json]
+source $design_config
+
+package require json
+set design_file [open $design_json]
+set description [json::json2dict [read $design_file]]
+close $design_file
+set design_name  [dict get $description top]
+set sram_masters [dict get $description macros]
+set platform     [dict get $description platform]
+
+set flow_sdc      [setting FLOW_SDC [dict get $mode_constraints $flow_mode]]
 set scripts_dir   [file dirname [file normalize [info script]]]
 set platform_dir  [setting PLATFORM_DIR  build/platform]
-set results_dir   [setting RESULTS_DIR   build/percale_cfr]
+set results_dir   [setting RESULTS_DIR   build/$design_name]
 set reports_dir   [setting REPORTS_DIR   $results_dir/reports]
-set synth_netlist [setting SYNTH_NETLIST build/synth/results/sky130hd/percale_cfr/base/1_2_yosys.v]
-set func_sdc      [setting FUNC_SDC      flow/constraints/percale_cfr_func.sdc]
-set shift_sdc     [setting SHIFT_SDC     flow/constraints/percale_cfr_shift.sdc]
+set synth_netlist [setting SYNTH_NETLIST build/synth/results/$platform/$design_name/base/1_2_yosys.v]
 
 file mkdir $results_dir $reports_dir
 
@@ -35,10 +47,7 @@ set cell_lef      [setting CELL_LEF      $platform_dir/lef/sky130_fd_sc_hd_merge
 set tracks_script [setting TRACKS_SCRIPT $platform_dir/make_tracks.tcl]
 set rc_script     [setting RC_SCRIPT     $platform_dir/setRC.tcl]
 
-set sram_masters {
-  sky130_sram_1kbyte_1rw1r_32x256_8
-  sky130_sram_2kbyte_1rw1r_32x512_8
-}
+# The SRAMs have a typical view only, which serves every corner.
 set sram_lefs {}
 set sram_libs {}
 foreach master $sram_masters {
@@ -49,6 +58,7 @@ foreach master $sram_masters {
 set corners      {ss ff}
 set liberty(ss)  $platform_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set liberty(ff)  $platform_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set liberty(tt)  $platform_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Cell lists of the platform, one name a line
 proc read_cell_list {name} {
@@ -72,17 +82,10 @@ set hold_cells       [read_cell_list cells_hold.txt]
 set clock_cells      [read_cell_list cells_clock.txt]
 
 set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell      sky130_fd_sc_hd__conb_1
+set diode_cell    sky130_fd_sc_hd__diode_2
 set filler_cells  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set site_name     unithd
-
-# ----------------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------------
-
-set signal_layers   met1-met4
-set clock_layers    met3-met4
-set pin_layer_ver   met2
-set pin_layer_hor   met3
 
 # ----------------------------------------------------------------------------
 # Stage helpers
@@ -126,7 +129,7 @@ proc open_stage {name} {
   read_libraries
   read_db [file join $::results_dir $name.odb]
   set ::flow_scan_free 1
-  read_sdc $::func_sdc
+  read_sdc $::flow_sdc
   source $::rc_script
   restrict_cells
 }

@@ -10,19 +10,16 @@ source [file join [file dirname [info script]] settings.tcl]
 # what the parasitics step wrote.
 set step      [setting VIEW_STEP   ""]
 set corner    [setting VIEW_CORNER ss]
-set mode      [setting VIEW_MODE   func]
+set mode      [setting VIEW_MODE   $flow_mode]
 set stage     [setting FINAL_STAGE 6_final]
 set views_dir [setting VIEWS_DIR   $results_dir/views]
 file mkdir $views_dir
 
-set view_corners {ss tt ff}
-set liberty(tt)  $platform_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules(ss) rules.openrcx.sky130A.max.calibre
 set rc_rules(tt) rules.openrcx.sky130A.nom.calibre
 set rc_rules(ff) rules.openrcx.sky130A.min.calibre
 
-set sdc(func)  $func_sdc
-set sdc(shift) $shift_sdc
+array set sdc $mode_constraints
 
 if {$step ni {parasitics model constraints}} {
   error "views.tcl: VIEW_STEP must be parasitics, model or constraints"
@@ -58,7 +55,7 @@ if {$step eq "parasitics"} {
   # The transition that the specification's driver gives at each input, for
   # the timing model, which has no driver of its own
   set ::clock_tree_built 1
-  read_sdc $func_sdc
+  read_sdc $flow_sdc
   set output [open $transitions w]
   foreach port [all_inputs] {
     foreach edge {rise fall} {
@@ -102,15 +99,16 @@ if {$step eq "model"} {
   }
   set ::clock_tree_built 1
   set ::flow_scan_free 1
-  read_sdc $func_sdc
+  read_sdc $sdc($view_model_mode)
   foreach command $kept_out {
     rename $command ""
     rename constraints_$command $command
   }
   source $transitions
 
-  # scan_en and test_mode are left free, as the flow times the block, so the
-  # model holds the scan ports' arcs and the worse of both modes on the rest.
+  # The scan enable and test mode are left free, as the flow times the
+  # block, so the model holds the scan ports' arcs and the worse of both
+  # modes on the rest.
   # It takes out the port delays and derates itself.
   write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $views_dir/${design_name}_$corner.lib
@@ -145,7 +143,7 @@ set ::clock_tree_built 1
 read_sdc $sdc($mode)
 write_sdc -no_timestamp -digits 4 $views_dir/${design_name}_$mode.sdc
 
-if {$mode ne "func"} {
+if {$mode ne $flow_mode} {
   exit
 }
 

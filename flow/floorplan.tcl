@@ -2,7 +2,7 @@
 # floorplan.tcl    Outline, SRAM placement, pins, rows and taps
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scripts settings.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.46
-set aspect      2.0
+set utilization $core_utilization
+set aspect      $core_aspect
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} break
 }
@@ -64,7 +64,6 @@ set die_y1      [expr {$core_y1 + $margin_y}]
 
 # The outline was frozen with the RTL at two pulse generators. A netlist
 # that no longer gives it stops the floorplan.
-set frozen_die {2874.08 1447.04}
 if {abs($die_x1 - [lindex $frozen_die 0]) > 0.005 || abs($die_y1 - [lindex $frozen_die 1]) > 0.005} {
   error [format "floorplan: derived die %.2f x %.2f um differs from the frozen %s" $die_x1 $die_y1 $frozen_die]
 }
@@ -86,19 +85,6 @@ puts [format "floorplan: die            %8.2f x %8.2f um" $die_x1 $die_y1]
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Two rows of four columns, west to east in data-flow order. North macros are
-# mirrored so that the port 1 read data of both rows faces the street.
-#   instance                        master                              column row
-set sram_plan {
-  {u_sincos u_ram u_ram}            sky130_sram_2kbyte_1rw1r_32x512_8   1      north
-  {u_cfr1 u_delay u_ram u_ram}      sky130_sram_1kbyte_1rw1r_32x256_8   1      south
-  {u_cfr1 u_pulse_a u_ram u_ram}    sky130_sram_1kbyte_1rw1r_32x256_8   2      north
-  {u_cfr1 u_pulse_b u_ram u_ram}    sky130_sram_1kbyte_1rw1r_32x256_8   2      south
-  {u_cfr2 u_delay u_ram u_ram}      sky130_sram_1kbyte_1rw1r_32x256_8   3      north
-  {u_cfr2 u_pulse_a u_ram u_ram}    sky130_sram_1kbyte_1rw1r_32x256_8   4      north
-  {u_cfr2 u_pulse_b u_ram u_ram}    sky130_sram_1kbyte_1rw1r_32x256_8   4      south
-}
-
 # The macros stand 40 um inside the core rather than flush with its edge,
 # because port 0 and some port 1 address pins face the outer channel. The
 # channel rows, 32 um wide once the halo is taken off, are long enough for
@@ -116,19 +102,19 @@ set macro_halo  8.0
 set gcell_size  6.9
 set gcell_shift 0.8
 
-# Find each planned SRAM by master and by its hierarchical name, whichever
-# separator the netlist uses.
+# Find each SRAM of the plan (design configuration) by its hierarchical
+# name, whichever separator the netlist uses.
 set srams {}
-foreach {path master column row} $sram_plan {
-  set pattern "^[join $path {[./\\]+}]$"
+foreach {path column row} $sram_plan {
+  set pattern "^[join [split $path .] {[./\\]+}]$"
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "floorplan: [join $path .] ($master) matches [llength $found] instances"
+    error "floorplan: $path matches [llength $found] macros"
   }
   lappend srams [list [lindex $found 0] $column $row]
 }
