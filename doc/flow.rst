@@ -19,8 +19,9 @@ script at each build, so no PDK file is kept in the repository.
 
 The Makefile runs the stages in order. Each stage is redone when the content
 of its inputs changes, which a stamp of its scripts and constraints records.
-Folders and views are set in ``flow/scripts/settings.tcl``, and an
-environment variable of the same name overrides each of them
+Folders and views are set in ``flow/scripts/settings.tcl``, which also reads
+the block's own values (section 5), and an environment variable of the
+same name overrides each folder
 (``RESULTS_DIR``, ``REPORTS_DIR``, ``PLATFORM_DIR`` and so on), so that a
 stage can run on a copy of a database in a folder of its own.
 
@@ -46,7 +47,7 @@ with the database that each one saves in the results folder.
      - synthesis at ss, hierarchy kept, slang front end
      - ``1_2_yosys.v``
    * - ``floorplan``
-     - ``floorplan.tcl``
+     - ``flow/floorplan.tcl``
      - outline from the cell and SRAM area, SRAM placement, rows, taps, pins
      - ``2_floorplan.odb``
    * - ``scan``
@@ -408,22 +409,22 @@ ECO extraction repair to no band and are listed for the drift.
      - WNS drop to final, r13 (ns)
    * - placement
      - 0.70
-     - ``PLACE_SETUP_MARGIN``
+     - ``place_setup_band``
      - +0.746
      - 0.310
    * - clock tree
      - 0.35
-     - ``CTS_SETUP_MARGIN``
+     - ``cts_setup_band``
      - +0.592
      - 0.156
    * - global route
      - 0.25
-     - ``GRT_SETUP_MARGIN``
+     - ``grt_setup_band``
      - +0.443
      - 0.007
    * - antenna
      - 0.25
-     - ``GRT_SETUP_MARGIN``
+     - ``grt_setup_band``
      - +0.443
      - 0.007
    * - detailed route
@@ -441,94 +442,176 @@ Every stage of r13 met its band, and each drop stays inside the band of its
 stage. No ECO round ran on r13, so the extracted layout before the ECO is the
 signed one.
 
-Placement aims its repair 0.10 ns above its band and repairs twice, because
-legalization takes back part of the first repair. Hold is repaired with a
-margin of 0.10 ns from the clock tree on (``HOLD_MARGIN``). The ECO stage splits data nets over 0.45 ns of
-transition at ss (``ECO_SLEW_TARGET``) and repairs setup and hold with
-margins of 0.05 ns (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+Placement aims its repair 0.10 ns above its band (``place_band_extra``) and
+repairs twice, because legalization takes back part of the first repair.
+Hold is repaired with a margin of 0.10 ns from the clock tree on
+(``hold_margin``). The ECO stage splits data nets over 0.45 ns of
+transition at ss (``eco_slew_target``) and repairs setup and hold with
+margins of 0.05 ns (``eco_setup_margin``, ``eco_hold_margin``). These
+values are the design configuration's (section 6).
 
-5. Reuse by the next block
-==========================
+5. Files a block writes
+=======================
 
-A next sky130 block replaces its own design files and keeps the rest. The
-tables below give both sides.
+A next sky130 block writes the files of the table below and reuses the rest
+of the flow unchanged. The stages find the block's objects by query where
+they can: the SRAM masters in design.json, their clock pins in the masters'
+Liberty views and their supply pins in the LEFs, the clocks and their ports
+in the SDC, and the SRAM instances of the plan by their hierarchical names.
 
-.. list-table:: Files that a block replaces
+.. list-table:: Files that a block writes
    :header-rows: 1
 
    * - File
      - Content
    * - ``design.json``
-     - top, RTL and testbench files, clocks, resets, macros, goals
+     - top module, RTL and testbench files, clocks with their ports and
+       periods, resets, SRAM masters, platform, goals (the sign-off
+       command's format, which the flow also reads)
+   * - ``flow/design.tcl``
+     - the design configuration of section 6, read by every stage
    * - ``flow/config.mk``
-     - design part: ``DESIGN_NAME``, ``VERILOG_FILES``, ``SDC_FILE``,
-       ``SRAM_MACROS`` and the synthesis options
+     - synthesis options; the design name, SRAM masters and flow-mode SDC
+       follow from the two files above
    * - ``flow/constraints/*.sdc``
-     - one SDC per mode
-   * - ``flow/scripts/floorplan.tcl``
-     - the floorplan plan: utilization and aspect, the SRAM plan by
-       instance, column and row, the frozen die, the pin groups by edge
+     - one SDC for each mode, named in the design configuration
+   * - ``flow/floorplan.tcl``
+     - the floorplan: outline from the cell and SRAM area, SRAM columns and
+       rows, channel blockages, taps and pin groups by edge
    * - ``signoff/*``
      - sign-off configuration, locked limits, feed points (written by
        ``scripts/power_sources.tcl``), open items
-   * - ``flow/platform/layer_rc.tcl``
-     - kept as a start, then fitted again on the block's own layout
+   * - ``tests/*``
+     - the block's own test inputs and the scripts that exercise its RTL
+       (the four-state reset simulation and the bench at other generator
+       counts)
 
-.. list-table:: Files that a block reuses
+The reusable part is the Makefile, ``.ci/run``, ``flow/platform``,
+``flow/scripts`` and ``scripts``. ``make ci`` runs
+``scripts/check_reuse.py``, which reads the block's names from the files
+above (the design name, the modules, instances and top-level ports of the
+RTL, the clocks of the SDCs, the SRAM masters, the supply nets and the scan
+ports) and fails where any reusable file names one of them, in code or in a
+comment.
+
+``flow/platform/layer_rc.tcl`` holds the per-layer R and C fitted on this
+block. A next block starts from it and fits it again on its own layout
+(``make rc-figures``).
+
+6. Design configuration
+=======================
+
+``flow/design.tcl`` holds plain Tcl settings, which ``flow/scripts/settings.tcl``
+reads for every stage and ``flow/scripts/design_value.tcl`` prints for the
+Makefile and the shell scripts. An environment variable overrides each
+guard band and clock-tree value for a trial run (``PLACE_SETUP_MARGIN``,
+``CTS_SETUP_MARGIN``, ``GRT_SETUP_MARGIN``, ``HOLD_MARGIN``,
+``CTS_CLUSTER_SIZE`` and so on). The table below gives its values and the
+stages that read them.
+
+.. list-table:: Design configuration
    :header-rows: 1
 
-   * - File
-     - Content
-   * - ``flow/platform/make_platform.tcl``
-     - technology set-up and cell lists
-   * - ``flow/scripts/settings.tcl``
-     - folders, platform views, helpers (design part listed in section 6)
-   * - ``flow/scripts/*.tcl`` other than the floorplan
-     - stage scripts
-   * - ``Makefile``
-     - stages, stamps, views, checks
-   * - ``scripts/*``
-     - own checks and figures
+   * - Value
+     - This block
+     - Read by
+   * - ``mode_constraints``, ``flow_mode``
+     - ``func`` and ``shift``, each with its SDC; the flow times in ``func``
+     - every stage, synthesis, views, Makefile
+   * - ``power_net``, ``ground_net``
+     - ``vccd1``, ``vssd1``
+     - power grid, feed points
+   * - ``signal_layers``, ``clock_layers``
+     - met1 to met4, met3 to met4
+     - global route, antenna, route, ECO
+   * - ``pin_layer_ver``, ``pin_layer_hor``
+     - met2, met3
+     - floorplan
+   * - ``rail_width``, ``met4_*``, ``met5_*``, ``sram_grid_halo``
+     - 0.48 um rails, met4 straps of 1.60 um at 27.14 um, met5 straps of
+       3.20 um at 27.20 um, 8 um around the SRAMs
+     - power grid
+   * - ``scan_enable``, ``test_mode_port``, ``scan_in_port``,
+       ``scan_out_port``
+     - the scan ports
+     - scan, stitching, scan shift, floorplan check
+   * - ``scan_chains``, ``scan_chain_limit``
+     - eight chains on ``clk`` and one on ``ring_clk``, at most 1,000
+       flip-flops a chain
+     - stitching, scan shift, floorplan check
+   * - ``scan_shift_period``
+     - 40 ns, the 25 MHz shift clock
+     - scan shift
+   * - ``place_density``, ``port_buffer``
+     - 0.50, ``buf_4``
+     - placement, stitching
+   * - ``sram_pin_buffer``, ``sram_pin_reach``
+     - ``buf_4``, 10 um outside the macro
+     - SRAM pin buffers
+   * - ``place_setup_band``, ``place_band_extra``, ``cts_setup_band``,
+       ``grt_setup_band``, ``hold_margin``
+     - 0.70, 0.10, 0.35, 0.25 and 0.10 ns (section 4)
+     - placement, clock tree, global route, antenna
+   * - ``cts_cluster_size``, ``cts_cluster_diameter``
+     - 10 sinks, 40 um
+     - clock tree
+   * - ``cts_sram_reach``, ``cts_clone_distance``,
+       ``cts_clock_slew_target``, ``cts_gate_balance``
+     - 150 um, 150 um, 0.40 ns, 0.15 ns
+     - clock tree
+   * - ``layer_adjustments``
+     - met1 0.45, met2 0.35, met3 and met4 0.10
+     - global route, antenna
+   * - ``eco_slew_target``, ``eco_setup_margin``, ``eco_hold_margin``
+     - 0.45, 0.05 and 0.05 ns
+     - ECO
+   * - ``view_corners``, ``view_model_mode``
+     - ss, tt and ff; the timing model in ``func``
+     - views, Makefile
+   * - ``view_driver``, ``view_load``
+     - ``buf_2`` output, 20 fF
+     - view check
+   * - ``core_utilization``, ``core_aspect``, ``frozen_die``
+     - 46%, 2.0, 2,874.08 x 1,447.04 um
+     - floorplan, floorplan check
+   * - ``sram_plan``, ``macro_gap_min``
+     - seven SRAMs by instance, column and row, at least 60 um apart
+     - floorplan, floorplan check
+   * - ``pin_edges``, ``clock_port``, ``clock_pin_offset``
+     - port patterns by edge, ``clk`` within 10% of the south centre
+     - floorplan check
+   * - ``first_stage_pattern``
+     - the synchronizers' first stages, on which no chain may end
+     - floorplan check
 
-6. Mixing points
-================
+Some values stay in the reusable part, because they are choices for any
+sky130_fd_sc_hd block and not for this one. The table below gives them with
+the reason.
 
-Some values that belong to this design sit in scripts that a next block
-reuses. They are listed below, so that the next block sets them or moves
-them into its own files.
-
-.. list-table:: Design values in reusable scripts
+.. list-table:: Values of the reusable part
    :header-rows: 1
 
    * - Script
      - Value
+     - Reason
    * - ``settings.tcl``
-     - ``design_name``, the SRAM masters, the SDC file names, the pin layers
-   * - ``pdn.tcl``
-     - strap widths, pitches and offsets, the SRAM halo of 8 um, the supply
-       names ``vccd1`` and ``vssd1`` of the SRAMs
+     - the ss and ff corners and their Liberty views, the tap, tie, diode
+       and filler cells, the site ``unithd``, the SRAMs' typical views
+     - the PDK's own cells and corners; the sky130 SRAMs have a typical
+       view only
    * - ``scan.tcl``
-     - the ``scan_en`` port
-   * - ``scan_stitch.tcl``
-     - clocks ``clk`` and ``ring_clk``, eight chains on ``clk`` and one on
-       ``ring_clk``, at most 1,000 flip-flops a chain
-   * - ``place.tcl``
-     - placement density 0.50, port buffers ``buf_4``, the placement guard
-       band and the 0.10 ns that its repair adds to it
-   * - ``macro_buffers.tcl``
-     - the SRAM clock pins ``clk0`` and ``clk1`` left unbuffered, 10 um from
-       the macro to its pin buffers
+     - the scan twin of each flip-flop by name (``dfxtp`` to ``sdfxtp``)
+     - the library's naming
+   * - ``place.tcl``, ``grt.tcl``, ``antenna.tcl``, ``eco.tcl``
+     - repair margins of 10% and 20% on slew and capacitance, antenna
+       repair of five iterations at a ratio margin of 30%, a free site each
+       side of a tie cell
+     - the PDK's rules (antenna ratio, npc.2 beside ``conb_1``)
    * - ``cts.tcl``
-     - leaf clusters of 10 sinks and 40 um, SRAM clock pins joined within
-       150 um, the clock-tree guard band
-   * - ``grt.tcl``, ``antenna.tcl``
-     - layer capacity adjustments (met1 0.45, met2 0.35, met3 and met4 0.10),
-       the global-route guard band
-   * - ``views.tcl``
-     - the modes ``func`` and ``shift`` and the functional SDC of the timing
-       model
-   * - ``scripts/check_views.tcl``
-     - the clocks ``clk`` and ``ring_clk`` with their periods, the driver
-       ``buf_2`` and the 20 fF load of the port conditions
-   * - ``Makefile``
-     - the design name in the view names, the modes and corners of the views
+     - clock buffers ``clkbuf_2`` to ``clkbuf_16``, ``clkbuf_16`` at each
+       clock port, ``clkbuf_8`` behind an early gate
+     - the library's clock cells
+   * - ``extract.tcl``, ``views.tcl``, ``finish.tcl``
+     - the PDK's OpenRCX rules by corner, its cell and SRAM layouts, the
+       fill layers
+     - the PDK's files

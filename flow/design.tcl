@@ -63,6 +63,9 @@ set scan_chains {
 }
 set scan_chain_limit 1000
 
+# Shift clock of every chain in the scan shift simulation (25 MHz), in ns
+set scan_shift_period 40.0
+
 # ----------------------------------------------------------------------------
 # Placement and SRAM pin buffers
 # ----------------------------------------------------------------------------

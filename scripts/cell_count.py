@@ -12,16 +12,6 @@ from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
 
-UNITS = [
-    "u_input", "u_halfband", "u_nco", "u_sincos", "u_mixer", "u_sum",
-    "u_cfr1", "u_cfr2", "u_dac", "u_ring", "u_regs", "u_reset", "u_ring_reset",
-]
-
-MACROS = [
-    "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-]
-
 DECLARATIONS = {
     "input", "output", "inout", "wire", "reg", "assign", "parameter",
     "localparam", "supply0", "supply1", "tri", "defparam", "genvar",
@@ -33,6 +23,15 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+
 def fail(message):
     print(f"cell_count: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def read_design():
+    path = REPO / "design.json"
+    try:
+        design = json.loads(path.read_text())
+        return design["top"], design["macros"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the top and macros of {path}: {error}")
 
 
 # ----------------------------------------------------------------------------
@@ -155,6 +154,18 @@ def leaves(modules, module, path, found):
             found.append((name, master))
 
 
+def first_level(modules, top, found):
+    """First-level instances of the top in netlist order, from its modules
+    or, in a flat netlist, from the hierarchical names of its cells."""
+    # A clock-tree buffer named after a hierarchical net (clkbuf_0_NAME/...)
+    # gets a row of its own.
+    units = {instance: None for master, instance in modules[top] if master in modules}
+    for name, master in found:
+        if "/" in name:
+            units.setdefault(name.split("/", 1)[0])
+    return list(units)
+
+
 def unit_of(name, units):
     if "/" in name:
         return name.split("/", 1)[0]
@@ -165,11 +176,12 @@ def unit_of(name, units):
 
 
 def main():
+    top, design_macros = read_design()
     parser = argparse.ArgumentParser(description="Count synthesized cells per unit and check them against the production list.")
     parser.add_argument("netlist", type=Path)
-    parser.add_argument("--top", default="percale_cfr")
+    parser.add_argument("--top", default=top)
     parser.add_argument("--platform", type=Path, default=REPO / "build" / "platform")
-    parser.add_argument("--macro", action="append", help="allowed macro (default: the two SRAMs)")
+    parser.add_argument("--macro", action="append", help="allowed macro (default: the macros of design.json)")
     parser.add_argument("--json", type=Path, help="write the figures here")
     args = parser.parse_args()
 
@@ -178,17 +190,16 @@ def main():
         fail(f"{args.netlist}: no module {args.top}")
     production = read_list(args.platform / "cells_production.txt")
     library = read_liberty(args.platform / "lib" / "sky130_fd_sc_hd__tt_025C_1v80.lib")
-    macros = set(args.macro or MACROS)
+    macros = set(args.macro or design_macros)
 
     found = []
     leaves(modules, args.top, "", found)
     if not found:
         fail(f"{args.netlist}: {args.top} holds no cells")
 
-    first_level = [instance for master, instance in modules[args.top] if master in modules]
-    order = UNITS if args.top == "percale_cfr" else first_level
-    units_found = {unit_of(name, order) for name, master in found}
-    order = order + sorted(units_found - set(order) - {"(top level)"}) + ["(top level)"]
+    units = first_level(modules, args.top, found)
+    units_found = {unit_of(name, units) for name, master in found}
+    order = units + ["(top level)"]
 
     rows = {unit: Counter() for unit in order}
     refused = defaultdict(list)
@@ -212,7 +223,7 @@ def main():
     print(f"{'unit':<28} {'cells':>8} {'logic':>8} {'buffers':>8} {'ties':>6} {'other':>6} {'macros':>6} {'area (um2)':>12}")
     for unit in order + ["total"]:
         row = total if unit == "total" else rows[unit]
-        note = "  (not in the netlist)" if unit in UNITS and unit not in units_found else ""
+        note = "  (not in the netlist)" if unit in units and unit not in units_found else ""
         print(f"{unit:<28} {row['cells']:>8} {row['logic']:>8} {row['buffer']:>8} {row['tie']:>6} {row['other']:>6} "
               f"{row['macros']:>6} {row['area']:>12.0f}{note}")
 

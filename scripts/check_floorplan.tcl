@@ -4,7 +4,7 @@
 
 source flow/scripts/settings.tcl
 
-set placed_db [setting PLACED_DB build/percale_cfr/5_place.odb]
+set placed_db [setting PLACED_DB [file join $results_dir 5_place.odb]]
 if {[catch {read_db $placed_db} message]} {
   puts "CHECK database: FAIL $placed_db: $message"
   exit 1
@@ -100,11 +100,11 @@ check utilization {
   }
   set floorplan [expr {100.0 * ($cells + $srams) / $core_area}]
   set aspect    [expr {$core_width / $core_height}]
-  if {abs($floorplan - 46.0) > 1.0} {
-    fault [format "floorplan utilization %.2f%% is not 46%% within 1 point" $floorplan]
+  if {abs($floorplan - 100.0 * $core_utilization) > 1.0} {
+    fault [format "floorplan utilization %.2f%% is not %g%% within 1 point" $floorplan [expr {100.0 * $core_utilization}]]
   }
-  if {abs($aspect / 2.0 - 1.0) > 0.01} {
-    fault [format "core %.2f x %.2f um has an aspect of %.3f, not 2 within 1%%" $core_width $core_height $aspect]
+  if {abs($aspect / $core_aspect - 1.0) > 0.01} {
+    fault [format "core %.2f x %.2f um has an aspect of %.3f, not %g within 1%%" $core_width $core_height $aspect $core_aspect]
   }
   if {[$core dx] != [[$block getCoreArea] dx] || [$core dy] != [[$block getCoreArea] dy]} {
     fault "the placed core differs from the floorplan"
@@ -150,23 +150,16 @@ check utilization {
   format "floorplan %.2f%% (cells %.0f, SRAM %.0f um2), placed %.2f%% (%s um2), core %.2f x %.2f um, aspect %.3f" \
     $floorplan $cells $srams $placed [join $parts {, }] $core_width $core_height $aspect
 }
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
-# Columns are numbered west to east. North macros are mirrored (MX) so that
-# both rows turn their read data pins toward the street.
-#   instance                      column  row
-set sram_plan {
-  u_sincos.u_ram.u_ram            1       north
-  u_cfr1.u_delay.u_ram.u_ram      1       south
-  u_cfr1.u_pulse_a.u_ram.u_ram    2       north
-  u_cfr1.u_pulse_b.u_ram.u_ram    2       south
-  u_cfr2.u_delay.u_ram.u_ram      3       north
-  u_cfr2.u_pulse_a.u_ram.u_ram    4       north
-  u_cfr2.u_pulse_b.u_ram.u_ram    4       south
+# The SRAM plan of the design configuration numbers its columns west to
+# east and mirrors the north row (MX).
+proc plan_pattern {path} {
+  return "^[join [split $path .] {[./\\]+}]$"
 }
-set macro_gap 60.0
 
 check macros {
   set core [$block getCoreArea]
@@ -174,21 +167,31 @@ check macros {
 
   set srams {}
   foreach inst [$block getInsts] {
-    if {[string match sky130_sram_* [[$inst getMaster] getName]] && [regexp {u_ram[./\\]+u_ram$} [$inst getName]]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] ni $macro_masters} {
+      fault "[$inst getName] is a [$master getName], which design.json does not list"
+    }
+    set in_plan 0
+    foreach {path column row} $sram_plan {
+      if {[regexp [plan_pattern $path] [$inst getName]]} {
+        set in_plan 1
+      }
+    }
+    if {$in_plan} {
       lappend srams $inst
-    } elseif {[[$inst getMaster] isBlock]} {
+    } else {
       fault "[$inst getName] is a macro outside the plan"
     }
   }
-  if {[llength $srams] != 7} {
-    fault "[llength $srams] SRAMs found, 7 planned"
+  if {[llength $srams] != [llength $sram_plan] / 3} {
+    fault "[llength $srams] SRAMs found, [expr {[llength $sram_plan] / 3}] planned"
   }
 
   # Each planned SRAM by name, whichever separator the netlist uses
   set placed [dict create]
   foreach {path column row} $sram_plan {
-    set pattern "^[join [split $path .] {[./\\]+}]$"
-    set found [lsearch -all -inline -regexp [lmap inst $srams { $inst getName }] $pattern]
+    set found [lsearch -all -inline -regexp [lmap inst $srams { $inst getName }] [plan_pattern $path]]
     if {[llength $found] != 1} {
       fault "$path matches [llength $found] SRAMs"
       continue
@@ -245,7 +248,7 @@ check macros {
       set second [lindex $paths $j]
       set distance [gap [lindex [dict get $placed $first] 2] [lindex [dict get $placed $second] 2]]
       set smallest [expr {min($smallest, $distance)}]
-      if {$distance < $macro_gap} {
+      if {$distance < $macro_gap_min} {
         fault [format "%s and %s are %.2f um apart" $first $second $distance]
       }
     }
@@ -321,19 +324,15 @@ check keepouts {
 # Pin sides
 # ----------------------------------------------------------------------------
 
-#   port pattern  edge
-set pin_edges {
-  car_*           west
-  dac_*           east
-  ring_*          north
-  clk             south
-  rst_n           south
-  scan_en         south
-  test_mode       south
-  scan_in*        south
-  scan_out*       south
+# Each port takes the edge of the first pattern of the plan that it matches.
+proc planned_edge {name} {
+  foreach {pattern side} $::pin_edges {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return ""
 }
-set clock_offset 0.10
 
 check pins {
   set die [$block getDieArea]
@@ -341,13 +340,7 @@ check pins {
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
-    set edge ""
-    foreach {pattern side} $pin_edges {
-      if {[string match $pattern $name]} {
-        set edge $side
-        break
-      }
-    }
+    set edge [planned_edge $name]
     if {$edge eq ""} {
       fault "$name has no planned edge"
       continue
@@ -373,13 +366,23 @@ check pins {
     incr ports
   }
 
-  set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set offset [expr {abs([$clock_box xCenter] - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
-  if {$offset > $clock_offset} {
-    fault [format "clk is %.1f%% of the edge from the south centre" [expr {100.0 * $offset}]]
+  # Clock port, measured along its edge
+  set clock_term [$block findBTerm $clock_port]
+  if {$clock_term eq "NULL" || ![llength [$clock_term getBPins]]} {
+    error "clock port $clock_port has no pin"
+  }
+  set clock_box  [[lindex [$clock_term getBPins] 0] getBBox]
+  set clock_edge [planned_edge $clock_port]
+  if {$clock_edge in {west east}} {
+    set offset [expr {abs([$clock_box yCenter] - ([$die yMin] + [$die yMax]) / 2.0) / [$die dy]}]
+  } else {
+    set offset [expr {abs([$clock_box xCenter] - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
+  }
+  if {$offset > $clock_pin_offset} {
+    fault [format "%s is %.1f%% of the edge from the %s centre" $clock_port [expr {100.0 * $offset}] $clock_edge]
   }
 
-  format "%d signal ports, clk %.1f%% of the edge from the south centre" $ports [expr {100.0 * $offset}]
+  format "%d signal ports, %s %.1f%% of the edge from the %s centre" $ports $clock_port [expr {100.0 * $offset}] $clock_edge
 }
 
 # ----------------------------------------------------------------------------
@@ -395,15 +398,13 @@ proc level {name} {
 }
 
 check layers {
-  set bottom [level met1]
-  set top    [level met4]
+  lassign [split $signal_layers -] signal_bottom signal_top
+  set bottom [level $signal_bottom]
+  set top    [level $signal_top]
 
-  if {$signal_layers ne "met1-met4"} {
-    fault "signal layers are $signal_layers, not met1-met4"
-  }
   lassign [split $clock_layers -] clock_bottom clock_top
   if {[level $clock_bottom] < $bottom || [level $clock_top] > $top} {
-    fault "clock layers $clock_layers reach beyond met1-met4"
+    fault "clock layers $clock_layers reach beyond $signal_layers"
   }
 
   set ports 0
@@ -452,25 +453,19 @@ check layers {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set chain_count 9
-set chain_limit 1000
-
 # Buffers that repair or the clock tree may insert, and the cells a clock
 # passes on its way from the port
 set buffer_pattern {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_[0-9]+$}
 set clock_pattern  {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf|s?dlclkp)\w*_[0-9]+$}
 
-# The first stage of sync_bits is stage1, that of reset_sync is release1
-set first_stage_pattern {[./\\](stage1|release1)(\$|\\|$)}
-
-# Scan inputs and scan_out ports that a net reaches through buffers
+# Scan inputs and scan output ports that a net reaches through buffers
 proc scan_loads {net} {
   set loads {}
   if {$net eq "NULL"} {
     return $loads
   }
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
+    if {[string match "$::scan_out_port*" [$bterm getName]]} {
       lappend loads [list port [$bterm getName]]
     }
   }
@@ -487,7 +482,7 @@ proc scan_loads {net} {
 }
 
 # Clock port of a flip-flop, back through buffers, inverters and gates
-proc clock_port {inst} {
+proc clock_source {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
     set iterm [$inst findITerm CLK_N]
@@ -532,28 +527,39 @@ check scan {
     fault "[llength $flops] flip-flops, $first_stages synchronizer first stages found"
   }
 
+  # Chains are numbered in the order of the chain plan, whose clocks are
+  # named after their ports.
+  set chain_clocks {}
+  dict for {clock count} $scan_chains {
+    if {[$block findBTerm $clock] eq "NULL"} {
+      fault "scan clock $clock is no port"
+    }
+    lappend chain_clocks {*}[lrepeat $count $clock]
+  }
+
   set on_chain [dict create]
   set lengths {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set domain [expr {$chain < 8 ? "clk" : "ring_clk"}]
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    if {$scan_in eq "NULL"} {
-      fault "scan_in\[$chain\] does not exist"
+  for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    set domain [lindex $chain_clocks $chain]
+    set chain_input "$scan_in_port\[$chain\]"
+    set input_term [$block findBTerm $chain_input]
+    if {$input_term eq "NULL"} {
+      fault "$chain_input does not exist"
       continue
     }
 
     set length 0
     set last   ""
-    set loads  [scan_loads [$scan_in getNet]]
+    set loads  [scan_loads [$input_term getNet]]
     while {1} {
       if {[llength $loads] != 1} {
-        set where [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]
+        set where [expr {$last eq "" ? $chain_input : [$last getName]}]
         fault "chain $chain has [llength $loads] scan loads after $where"
         break
       }
       lassign [lindex $loads 0] kind inst
       if {$kind eq "port"} {
-        if {$inst ne "scan_out\[$chain\]"} {
+        if {$inst ne "$scan_out_port\[$chain\]"} {
           fault "chain $chain ends on $inst"
         }
         break
@@ -564,7 +570,7 @@ check scan {
       }
       dict set on_chain [$inst getName] $chain
       incr length
-      set clock [clock_port $inst]
+      set clock [clock_source $inst]
       if {$clock ne $domain} {
         fault "chain $chain holds [$inst getName] on $clock"
       }
@@ -572,7 +578,7 @@ check scan {
       set loads [scan_loads [[$inst findITerm Q] getNet]]
     }
 
-    if {$length > $chain_limit} {
+    if {$length > $scan_chain_limit} {
       fault "chain $chain holds $length flip-flops"
     }
     if {$last ne "" && [regexp $first_stage_pattern [$last getName]]} {

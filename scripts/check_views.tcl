@@ -14,7 +14,6 @@ set corner    [setting CHECK_CORNER ss]
 set views_dir [setting VIEWS_DIR    $results_dir/views]
 set tolerance [setting CHECK_TOLERANCE 0.010]
 set figures   $reports_dir/check_views_$corner.txt
-set liberty(tt) $platform_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 proc view {name} {
   set path [file join $::views_dir $name]
@@ -38,14 +37,25 @@ if {![info exists liberty($corner)]} {
 # Port conditions
 # ----------------------------------------------------------------------------
 
+# Functional clocks of design.json, each named after its port
+set clock_periods {}
+foreach clock [dict get $description clocks] {
+  dict set clock_periods [dict get $clock port] [dict get $clock period_ns]
+}
+if {![dict size $clock_periods]} {
+  fail "design.json names no clock"
+}
+
 # Both sides see the specification's driver and load on every port, with no
 # uncertainty, derate or exception, as the model was made.
 proc port_conditions {} {
-  create_clock -name clk      -period 12.0 [get_ports clk]
-  create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+  dict for {port period} $::clock_periods {
+    create_clock -name $port -period $period [get_ports $port]
+  }
   set_propagated_clock [all_clocks]
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
-  set_load 0.020 [all_outputs]
+  lassign $::view_driver driver_cell driver_pin
+  set_driving_cell -lib_cell $driver_cell -pin $driver_pin [all_inputs]
+  set_load $::view_load [all_outputs]
 }
 
 # Worst slack at every port for each edge of the port, with zero port delays
@@ -55,7 +65,7 @@ proc port_figures {} {
   set inputs  [all_inputs -no_clocks]
   set outputs [all_outputs]
   set rows {}
-  foreach clock {clk ring_clk} {
+  foreach clock [dict keys $::clock_periods] {
     set_input_delay  0.0 -clock $clock $inputs
     set_output_delay 0.0 -clock $clock $outputs
     foreach port [concat $inputs $outputs] {
@@ -252,7 +262,7 @@ proc model_side {} {
 # sourced. It is timed at the one corner as sign-off times it.
 proc constraints_side {} {
   global tech_lef cell_lef sram_lefs sram_libs liberty corner design_name
-  set mode [setting CHECK_MODE func]
+  set mode [setting CHECK_MODE $::flow_mode]
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $sram_lefs {
@@ -267,7 +277,7 @@ proc constraints_side {} {
   read_sdc [view ${design_name}_$mode.sdc]
 
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-  if {$clocks ne {clk ring_clk}} {
+  if {$clocks ne [lsort [dict keys $::clock_periods]]} {
     fail "$mode SDC makes the clocks {$clocks}"
   }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

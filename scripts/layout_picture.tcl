@@ -4,8 +4,10 @@
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
 # with PICTURE_DB and PICTURE_PNG set.
-set database [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "build/percale_cfr/6_final.odb"}]
-set picture  [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "doc/layout.png"}]
+source flow/scripts/settings.tcl
+
+set database [setting PICTURE_DB  [file join $results_dir 6_final.odb]]
+set picture  [setting PICTURE_PNG doc/layout.png]
 
 read_db $database
 

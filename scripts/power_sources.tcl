@@ -7,9 +7,10 @@
 # configuration, which reads the file that this script writes.
 #   openroad -exit -no_init scripts/power_sources.tcl
 # DATABASE and SOURCES name the database and the file written.
+source flow/scripts/settings.tcl
 
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/percale_cfr/4_pdn.odb"}]
-set output   [expr {[info exists ::env(SOURCES)]  ? $::env(SOURCES)  : "signoff/percale_cfr.power.toml"}]
+set database [setting DATABASE [file join $results_dir 4_pdn.odb]]
+set output   [setting SOURCES  signoff/$design_name.power.toml]
 
 read_db $database
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ set die   [$block getDieArea]
 # A point stands half a strap width inside the die edge, on the strap's
 # centre line.
 set points [dict create]
-foreach net_name {vccd1 vssd1} {
+foreach net_name [list $power_net $ground_net] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "power_sources: no net $net_name in $database"

@@ -34,8 +34,11 @@ fi
 
 # Paths are taken relative to the caller, then the run moves to the root
 design=$(realpath -ms "$1")
-report=$(realpath -ms "${2:-$(dirname "$0")/../build/percale_cfr/reports/scan_chains.txt}")
+report=${2:+$(realpath -ms "$2")}
 cd "$(dirname "$0")/.."
+
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') || fail "design.json gives no top module"
+report=${report:-$PWD/build/$top/reports/scan_chains.txt}
 
 label=$(basename "$design")
 label=${label%.odb}
@@ -59,10 +62,13 @@ done
 for tool in python3 iverilog vvp; do
   command -v $tool > /dev/null || fail "$tool is not on the PATH"
 done
-macros=(
-  sim/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-  sim/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-)
+masters=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))') \
+  || fail "design.json gives no macro list"
+macros=()
+for master in $masters; do
+  macros+=("sim/models/$master.v")
+  [ -f "sim/models/$master.v" ] || fail "no simulation model sim/models/$master.v"
+done
 
 # ----------------------------------------------------------------------------
 # Netlist

@@ -4,9 +4,11 @@
 # ============================================================================
 
 import argparse
+import json
 import math
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -26,14 +28,12 @@ CLOCK_GATE  = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 SCAN_FLOP   = re.compile(r"^sky130_fd_sc_hd__(sdf|sedf)\w*_\d+$")
 PLAIN_FLOP  = re.compile(r"^sky130_fd_sc_hd__(df|edf)\w*_\d+$")
 
-CLOCK_PERIODS = {"clk": 40.0, "ring_clk": 40.0}
-CONTROL_PORTS = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode", "scan_in", "scan_out"]
-KEYWORDS      = {"input", "output", "inout", "reg", "wire", "logic", "signed"}
+KEYWORDS = {"input", "output", "inout", "reg", "wire", "logic", "signed"}
 
 # The pattern is a random stretch of the chain length plus this many bits
 RANDOM_EXTRA = 64
 
-# Reset pulse and shift start, in ns. Both resets are held longer than the
+# Reset pulse and shift start, in ns. Every reset is held longer than the
 # longest minimum length, and released away from every clock edge.
 RESET_RELEASE = 423.0
 SHIFT_START   = 500.0
@@ -53,6 +53,49 @@ def relative(path):
         return os.path.relpath(os.path.abspath(path), REPO)
     except ValueError:
         return str(path)
+
+
+# ----------------------------------------------------------------------------
+# Design configuration
+# ----------------------------------------------------------------------------
+
+def design_value(name):
+    command = ["tclsh", "flow/scripts/design_value.tcl", name]
+    result = subprocess.run(command, cwd=REPO, capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        fail(f"no design value {name}: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+class Configuration:
+    def __init__(self):
+        path = REPO / "design.json"
+        try:
+            description = json.loads(path.read_text())
+            self.top = description["top"]
+            clock_ports = [clock["port"] for clock in description["clocks"]]
+            resets = [description["reset"]] + description.get("more_resets", [])
+            self.resets = [(reset["port"], reset["active"]) for reset in resets]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            fail(f"{path} cannot be read: {error}")
+        if not clock_ports:
+            fail(f"{path} names no clock")
+        for port, active in self.resets:
+            if active not in ("low", "high"):
+                fail(f"{path}: reset {port} is active {active}")
+
+        # Every clock shifts at the scan shift period
+        try:
+            period = float(design_value("scan_shift_period"))
+        except ValueError:
+            fail("scan_shift_period is no number")
+        self.periods     = {port: period for port in clock_ports}
+        self.scan_enable = design_value("scan_enable")
+        self.test_port   = design_value("test_mode_port")
+        self.scan_input  = design_value("scan_in_port")
+        self.scan_output = design_value("scan_out_port")
+        self.control     = clock_ports + [port for port, active in self.resets] + \
+            [self.scan_enable, self.test_port, self.scan_input, self.scan_output]
 
 
 # ----------------------------------------------------------------------------
@@ -333,7 +376,7 @@ def transparent_output(instance):
 
 
 def scan_endpoints(netlist, start, scan_outputs):
-    """Scan inputs and scan_out ports that the net start reaches through buffers."""
+    """Flop scan inputs and scan output bits that the net start reaches through buffers."""
     endpoints = []
     stack = [(start, 0)]
     visited = set()
@@ -355,29 +398,32 @@ def scan_endpoints(netlist, start, scan_outputs):
     return endpoints
 
 
-def trace_chain(netlist, chain, scan_outputs, owner):
-    """Flops from scan_in[chain] to scan_out[chain], the inversion and any fault."""
+def trace_chain(netlist, config, chain, scan_outputs, owner):
+    """Flops from the chain's scan input bit to its scan output bit, the
+    inversion and any fault."""
     flops = []
     inverted = 0
-    sources = [(f"scan_in[{chain}]", 0)]
-    if sources[0][0] not in netlist.drivers:
-        return flops, inverted, f"no port scan_in[{chain}]"
+    first = f"{config.scan_input}[{chain}]"
+    last = f"{config.scan_output}[{chain}]"
+    sources = [(first, 0)]
+    if first not in netlist.drivers:
+        return flops, inverted, f"no port {first}"
     while True:
-        where = f"after {flops[-1]}" if flops else f"from scan_in[{chain}]"
+        where = f"after {flops[-1]}" if flops else f"from {first}"
         endpoints = []
         for source, flip in sources:
             for kind, target, value in scan_endpoints(netlist, source, scan_outputs):
                 endpoints.append((kind, target, value ^ flip))
         if not endpoints:
-            return flops, inverted, f"stops {where} ({len(flops)} flops) without reaching a scan input or scan_out[{chain}]"
+            return flops, inverted, f"stops {where} ({len(flops)} flops) without reaching a scan input or {last}"
         if len(endpoints) > 1:
             targets = ", ".join(target for kind, target, value in endpoints[:3])
             return flops, inverted, f"forks {where} into {targets}"
         kind, target, value = endpoints[0]
         inverted ^= value
         if kind == "port":
-            if target != f"scan_out[{chain}]":
-                return flops, inverted, f"reaches {target} instead of scan_out[{chain}]"
+            if target != last:
+                return flops, inverted, f"reaches {target} instead of {last}"
             return flops, inverted, None
         if target in owner:
             return flops, inverted, f"runs {where} into {target}, already on chain {owner[target]}"
@@ -415,8 +461,9 @@ def clock_of(netlist, instance):
 
 
 def latency(edges):
-    """Cycles from scan_in to scan_out, with scan_in driven a quarter period
-    after the rising edge and scan_out sampled at seven eighths."""
+    """Cycles from the chain's input to its output, with the input driven a
+    quarter period after the rising edge and the output sampled at seven
+    eighths."""
     time = 0.25
     for edge in edges:
         if edge == "rising":
@@ -453,7 +500,7 @@ def width_declaration(netlist, name):
     return ""
 
 
-def write_testbench(path, netlist, source, rows):
+def write_testbench(path, netlist, config, source, rows):
     ports = list(netlist.ports)
     longest = max(len(name) for name in ports)
     lines = [
@@ -477,8 +524,8 @@ def write_testbench(path, netlist, source, rows):
         ") (",
         "  input  logic shift_clock,",
         "  input  logic start,",
-        "  output logic scan_in,",
-        "  input  logic scan_out,",
+        "  output logic chain_input,",
+        "  input  logic chain_output,",
         "  output logic done",
         ");",
         "",
@@ -508,7 +555,7 @@ def write_testbench(path, netlist, source, rows):
         "",
         "  // Shift and compare",
         "  initial begin",
-        "    scan_in     = 1'b0;",
+        "    chain_input = 1'b0;",
         "    done        = 1'b0;",
         "    errors      = 0;",
         "    unknown     = 0;",
@@ -518,17 +565,17 @@ def write_testbench(path, netlist, source, rows):
         "    for (int cycle = 0; cycle < BITS + LATENCY; cycle++) begin",
         "      @(posedge shift_clock);",
         "      #(PERIOD / 4.0);",
-        "      scan_in = cycle < BITS ? pattern[cycle] : 1'b0;",
+        "      chain_input = cycle < BITS ? pattern[cycle] : 1'b0;",
         "      #(PERIOD * 5.0 / 8.0);",
         "      if (cycle >= LATENCY) begin",
         "        expected = pattern[cycle - LATENCY] ^ INVERTED;",
-        "        if (scan_out !== expected) begin",
+        "        if (chain_output !== expected) begin",
         "          if (errors == 0) begin",
         "            first_error = cycle - LATENCY;",
-        "            first_value = scan_out;",
+        "            first_value = chain_output;",
         "          end",
         "          errors++;",
-        "          if (scan_out !== 1'b0 && scan_out !== 1'b1)",
+        "          if (chain_output !== 1'b0 && chain_output !== 1'b1)",
         "            unknown++;",
         "        end",
         "      end",
@@ -546,7 +593,7 @@ def write_testbench(path, netlist, source, rows):
     ]
 
     chains = len(rows)
-    timeout = SHIFT_START + max((latency_cycles + RANDOM_EXTRA + 2 * (latency_cycles + 4) + latency_cycles + 4) * CLOCK_PERIODS[clock]
+    timeout = SHIFT_START + max((latency_cycles + RANDOM_EXTRA + 2 * (latency_cycles + 4) + latency_cycles + 4) * config.periods[clock]
                                 for clock, latency_cycles, inverted in rows) * 1.1
     lines += [
         "module scan_shift_tb;",
@@ -554,8 +601,8 @@ def write_testbench(path, netlist, source, rows):
         "  // Ports",
     ]
     for name in ports:
-        # Each check drives its own bit of scan_in
-        kind = "wire " if netlist.ports[name] == "output" or name == "scan_in" else "logic"
+        # Each check drives its own bit of the scan input
+        kind = "wire " if netlist.ports[name] == "output" or name == config.scan_input else "logic"
         lines.append(f"  {kind} {width_declaration(netlist, name)}{name};")
     lines += [
         "",
@@ -563,35 +610,41 @@ def write_testbench(path, netlist, source, rows):
         "  logic       start;",
         "",
         "  // Clocks",
-        "  initial clk = 1'b0;",
-        "  initial ring_clk = 1'b0;",
-        f"  always #{CLOCK_PERIODS['clk'] / 2} clk = ~clk;",
-        f"  always #{CLOCK_PERIODS['ring_clk'] / 2} ring_clk = ~ring_clk;",
+    ]
+    lines += [f"  initial {port} = 1'b0;" for port in config.periods]
+    lines += [f"  always #{period / 2} {port} = ~{port};" for port, period in config.periods.items()]
+    lines += [
         "",
-        "  percale_cfr dut (",
+        f"  {config.top} dut (",
     ]
     lines += [f"    .{name:<{longest}} ({name})," for name in ports]
     lines[-1] = lines[-1].rstrip(",")
     lines += ["  );", ""]
 
-    # Scan shift mode with both resets pulsed and released
-    tied = [name for name in ports if netlist.ports[name] == "input" and name not in CONTROL_PORTS]
+    # Scan shift mode with every reset pulsed and released
+    tied = [name for name in ports if netlist.ports[name] == "input" and name not in config.control]
+    width = max(len(name) for name in [config.test_port, config.scan_enable, "start"] +
+                [port for port, active in config.resets])
+    asserted = {port: "1'b0" if active == "low" else "1'b1" for port, active in config.resets}
+    released = {port: "1'b1" if active == "low" else "1'b0" for port, active in config.resets}
     lines += [
         "  // Scan shift mode after a reset pulse",
         "  initial begin",
     ]
     lines += [f"    {name} = '0;" for name in tied]
     lines += [
-        "    test_mode  = 1'b1;",
-        "    scan_en    = 1'b1;",
-        "    rst_n      = 1'b0;",
-        "    ring_rst_n = 1'b0;",
-        "    start      = 1'b0;",
+        f"    {config.test_port:<{width}} = 1'b1;",
+        f"    {config.scan_enable:<{width}} = 1'b1;",
+    ]
+    lines += [f"    {port:<{width}} = {asserted[port]};" for port, active in config.resets]
+    lines += [
+        f"    {'start':<{width}} = 1'b0;",
         f"    #{RESET_RELEASE};",
-        "    rst_n      = 1'b1;",
-        "    ring_rst_n = 1'b1;",
+    ]
+    lines += [f"    {port:<{width}} = {released[port]};" for port, active in config.resets]
+    lines += [
         f"    #{SHIFT_START - RESET_RELEASE};",
-        "    start      = 1'b1;",
+        f"    {'start':<{width}} = 1'b1;",
         "  end",
         "",
         "  // Chains",
@@ -602,14 +655,14 @@ def write_testbench(path, netlist, source, rows):
             f"    .CHAIN    ({chain}),",
             f"    .LATENCY  ({latency_cycles}),",
             f"    .INVERTED (1'b{inverted}),",
-            f"    .PERIOD   ({CLOCK_PERIODS[clock]}),",
+            f"    .PERIOD   ({config.periods[clock]}),",
             f"    .SEED     (32'h{(0x5EED0000 + 0x1F35 * (chain + 1)) & 0xFFFFFFFF:08x})",
             f"  ) chain_{chain} (",
-            f"    .shift_clock ({clock}),",
-            "    .start       (start),",
-            f"    .scan_in     (scan_in[{chain}]),",
-            f"    .scan_out    (scan_out[{chain}]),",
-            f"    .done        (done[{chain}])",
+            f"    .shift_clock  ({clock}),",
+            "    .start        (start),",
+            f"    .chain_input  ({config.scan_input}[{chain}]),",
+            f"    .chain_output ({config.scan_output}[{chain}]),",
+            f"    .done         (done[{chain}])",
             "  );",
             "",
         ]
@@ -647,18 +700,19 @@ def main():
     parser.add_argument("--broken", type=Path, help="where the cut copy goes")
     args = parser.parse_args()
 
+    config = Configuration()
     models = read_models(args.models)
     report = read_report(args.report)
     netlist = Netlist(args.netlist, models)
     source = relative(args.netlist)
 
-    for name in CONTROL_PORTS:
+    for name in config.control:
         if name not in netlist.ports:
             fail(f"{args.netlist}: no port {name}")
-    if netlist.top != "percale_cfr":
+    if netlist.top != config.top:
         fail(f"{args.netlist}: top module is {netlist.top}")
-    scan_inputs = netlist.port_bits("scan_in")
-    scan_outputs = set(netlist.port_bits("scan_out"))
+    scan_inputs = netlist.port_bits(config.scan_input)
+    scan_outputs = set(netlist.port_bits(config.scan_output))
     chains = len(scan_inputs)
     if len(scan_outputs) != chains:
         fail(f"{args.netlist}: {chains} scan inputs against {len(scan_outputs)} scan outputs")
@@ -687,12 +741,12 @@ def main():
     results = []
     rows = []
     for chain in range(chains):
-        flops, inverted, fault = trace_chain(netlist, chain, scan_outputs, owner)
+        flops, inverted, fault = trace_chain(netlist, config, chain, scan_outputs, owner)
         faults = [fault] if fault else []
         clock, members = report.get(chain, (None, []))
         if clock is None:
             faults.append("chain is not in the report")
-        elif clock not in CLOCK_PERIODS:
+        elif clock not in config.periods:
             faults.append(f"report gives the unknown clock {clock}")
 
         # Trace against the report
@@ -727,7 +781,7 @@ def main():
             results.append(f"{chain} FAIL {clock or '-'} {len(flops)} {latency(edges)} {first}{more}")
         else:
             results.append(f"{chain} PASS {clock} {len(flops)} {latency(edges)} {'inverting' if inverted else 'non-inverting'}")
-        rows.append((clock if clock in CLOCK_PERIODS else "clk", latency(edges), inverted))
+        rows.append((clock if clock in config.periods else next(iter(config.periods)), latency(edges), inverted))
 
     # Flops on no chain
     unchained = [name for name in scan_flops if name not in owner]
@@ -749,7 +803,7 @@ def main():
         results.append(f"global PASS {len(scan_flops)} scan flops, every one on a traced chain")
 
     args.structure.write_text("\n".join(results) + "\n")
-    write_testbench(args.testbench, netlist, source, rows)
+    write_testbench(args.testbench, netlist, config, source, rows)
 
 
 if __name__ == "__main__":

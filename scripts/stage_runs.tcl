@@ -15,8 +15,14 @@ proc env_or {name default} {
   return $default
 }
 
+# Top module of design.json
+package require json
+set design_file [open [env_or DESIGN_JSON design.json]]
+set design_name [dict get [json::json2dict [read $design_file]] top]
+close $design_file
+
 set rc_dir      [env_or RC_DIR      build/rc]
-set results_dir [env_or RESULTS_DIR build/percale_cfr]
+set results_dir [env_or RESULTS_DIR build/$design_name]
 set rc_script   [env_or RC_SCRIPT   build/platform/setRC.tcl]
 set rcx_corner  [env_or RCX_CORNER  max]
 set rc_tag      [env_or RC_TAG      ""]

@@ -26,7 +26,7 @@ file mkdir $out_dir
 # ----------------------------------------------------------------------------
 
 # Setup at the slow corner only. The constraints are read as sign-off reads
-# them, with scan_en and test_mode held at 0.
+# them, with the scan enable and test mode held at 0.
 foreach lib [list $liberty(ss) {*}$sram_libs] {
   read_liberty $lib
 }
@@ -34,7 +34,7 @@ read_db $db_file
 
 # Clocks are ideal until the clock-tree stage (6_1_cts) has built the tree.
 set ::clock_tree_built [expr {[scan $stage %d] >= 6}]
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # set_layer_rc writes its values into the technology of the database, where

@@ -54,7 +54,7 @@ close $output
 # cells break licon.8a.
 set layouts [list \
   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds]
-foreach master $sram_masters {
+foreach master $macro_masters {
   lappend layouts $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$master.gds
 }
 

@@ -19,7 +19,7 @@ set buffer_cell  $sram_pin_buffer
 set pin_distance $sram_pin_reach
 
 set clock_pins [dict create]
-foreach master $sram_masters {
+foreach master $macro_masters {
   foreach lib_pin [get_lib_pins */$master/*] {
     if {[get_property $lib_pin is_register_clock]} {
       dict set clock_pins $master,[get_full_name $lib_pin] 1

@@ -14,7 +14,7 @@ read_db [file join $results_dir 3_scan.odb]
 # cells' own.
 set macro_power  {}
 set macro_ground {}
-foreach master $sram_masters {
+foreach master $macro_masters {
   foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
     switch [$mterm getSigType] {
       POWER  { lappend macro_power  [$mterm getName] }
@@ -51,7 +51,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 # The met5 straps pass over each SRAM and join the met4 sides of its supply
 # ring. The halo keeps the core's met4 straps clear of the SRAM pins, which
 # stand on met4 along the faces.
-define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 

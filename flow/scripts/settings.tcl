@@ -25,9 +25,9 @@ package require json
 set design_file [open $design_json]
 set description [json::json2dict [read $design_file]]
 close $design_file
-set design_name  [dict get $description top]
-set sram_masters [dict get $description macros]
-set platform     [dict get $description platform]
+set design_name   [dict get $description top]
+set macro_masters [dict get $description macros]
+set platform      [dict get $description platform]
 
 set flow_sdc      [setting FLOW_SDC [dict get $mode_constraints $flow_mode]]
 set scripts_dir   [file dirname [file normalize [info script]]]
@@ -50,7 +50,7 @@ set rc_script     [setting RC_SCRIPT     $platform_dir/setRC.tcl]
 # The SRAMs have a typical view only, which serves every corner.
 set sram_lefs {}
 set sram_libs {}
-foreach master $sram_masters {
+foreach master $macro_masters {
   lappend sram_lefs $platform_dir/lef/$master.lef
   lappend sram_libs $platform_dir/lib/${master}_TT_1p8V_25C.lib
 }

@@ -8,6 +8,9 @@
 # read the design's parameter.
 set -euo pipefail
 
+cd "$(dirname "$0")/.."
+
+bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 work=build/bench_generators
 status=0
 
@@ -31,13 +34,13 @@ for count in 3 4; do
   (
     cd "$copy"
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-      --top-module percale_cfr_tb -Mdir obj $files sim/models/*.v \
+      --top-module "$bench_top" -Mdir obj $files sim/models/*.v \
       --x-initial unique > build.log 2>&1
   )
 
   for test in workload ring reset_clk; do
     log=$copy/$test.log
-    (cd "$copy" && ./obj/Vpercale_cfr_tb +test=$test +generators=$count +period_ns=12 > $test.log 2>&1) || true
+    (cd "$copy" && "./obj/V$bench_top" +test=$test +generators=$count +period_ns=12 > $test.log 2>&1) || true
 
     grep FIGURE "$log" | sed "s/^/generators=$count /" || true
     # Verilator's own report follows the bench's last line

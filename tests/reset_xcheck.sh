@@ -37,7 +37,15 @@ for name in json.load(open("design.json"))["files"]:
 else
   design=("$rtl_dir"/*.sv)
 fi
-for file in "${design[@]}"; do
+
+masters=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))') \
+  || fail "design.json gives no SRAM list"
+macros=()
+for master in $masters; do
+  macros+=("sim/models/$master.v")
+done
+
+for file in "${design[@]}" "${macros[@]}"; do
   [ -f "$file" ] || fail "missing design file $file"
 done
 
@@ -59,8 +67,7 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= \
   -o "$work/reset_xcheck.vvp" \
   tests/reset_xcheck_tb.sv \
   "${design[@]}" \
-  sim/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-  sim/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  "${macros[@]}" \
   "$cells/primitives.v" \
   "$cells/sky130_fd_sc_hd.v" \
   > "$work/compile.log" 2>&1
