@@ -139,11 +139,21 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 655,325 signed
+   * - r14
+     - d44b179
+     - release 1.1: the flow split, clean build from a fresh clone, sign-off (SIGNOFF PASS)
+     - +0.436 extracted
+     - 0
+     - +0.075 extracted
+     - 0
+     - 0 (sign-off)
+     - 655,325 signed
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
 ``r12_sram_round.rst``, and the release run ``r13_release.rst`` with its
-views in ``r13_views.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+views in ``r13_views.rst``; r14, the release run of 1.1, in
+``r14_release.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt``, worst paths of r11 and r13 by mode and corner
 in ``reports/r11_worst_paths.txt`` and ``reports/r13_worst_paths.txt``). r10's
 figures are of its ECO stage's extraction of the routed database.

@@ -37,6 +37,10 @@ for path in $stages; do
     status=1
   elif [ "${row[0]}" = "${row[1]}" ]; then
     result=same
+  elif [[ $path == *.gds ]] && strmcmp "$1/$path" "$2/$path" > /dev/null 2>&1; then
+    # A stream carries the dates it was written, so KLayout compares the
+    # layouts themselves.
+    result="same layout, dates differ"
   else
     result=differs
     status=1

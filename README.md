@@ -10,8 +10,37 @@ SRAMs, and is configured over a 25 MHz register ring.
 
 ![Routed block: seven SRAMs in two rows, signal wiring on met1 to met4 in the street between them](doc/layout.png)
 
-The picture is the routed layout of run r13, the release run (met1 to met4
-and the SRAMs; the met5 grid is hidden).
+The picture is the routed layout of run r13, the release run of 1.0 (met1
+to met4 and the SRAMs; the met5 grid is hidden). Run r14, the release run
+of 1.1, built the same layout.
+
+## Release 1.1
+
+Release 1.1 is commit `d44b179` (tag `v1.1`). It splits the flow from the
+block: every value of this block left the reusable part (the Makefile,
+`.ci/run`, `flow/platform`, `flow/scripts` and `scripts`) for the block's
+own files, which are `design.json`, the design configuration
+`flow/design.tcl`, `flow/config.mk`, `flow/floorplan.tcl`, the SDCs and
+`tests/`. The flow datasheet (`doc/flow.rst`, sections 5 and 6) lists what
+a next block writes. `make ci` now starts with `scripts/check_reuse.py`,
+which reads the block's names from its own files and fails where a
+reusable file names one of them.
+
+The layout and the figures did not change. Run r14 is one `make signoff`
+from a fresh clone of `d44b179`, with an empty build folder and the locked
+limits beside it, started once and not touched until it ended
+(`runs/r14_release.rst`). Every stage database from synthesis to the final
+layout is identical, byte for byte, to the same stage built again from the
+`v1.0` tag, except the global-route database, which the same flow does not
+reproduce byte for byte (its content, and the next stage's database, are
+identical; run record, section 2). Its sign-off verdict is **SIGNOFF PASS**
+(30 checks, the record of r13 included), and every figure equals r13's to
+the last digit, so the table below holds for both releases. `signoff run
+--release` on r14's layout also gives **SIGNOFF PASS** (30 checks). The
+hand-off views equal r13's. The two targets on the pending list stay open
+as for release 1.0 (below), with no new attempt. `make gds` from the tag
+`v1.0` still builds release 1.0: its final database equals r13's byte for
+byte.
 
 ## Release 1.0
 
@@ -58,7 +87,8 @@ two-generator runs (r10 to r12) are kept in `runs/`.
 
 The table gives each target of the requirements against its measured
 figure, with the run and commit that measured it. r13 is the release run
-(commit `f792882`).
+of 1.0 (commit `f792882`). r14, the release run of 1.1 (commit `d44b179`),
+measured every figure again with the same result.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -88,8 +118,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow from synthesis through placement, the early sign-off of
+It runs the check that the reusable flow names nothing of the block, the
+sign-off command's lock, design, bench, coverage and mutant checks, the flow from synthesis through placement, the early sign-off of
 the placed database, the model's own checks, the four-state reset
 simulation, the floorplan check and the scan shift simulation of the placed
 database. `make gds` builds the layout (its last stage, `make eco`, repairs
@@ -113,10 +143,11 @@ Python 3 with NumPy, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, halfband design, case generator |
-| `tests/cases/` | generated stimulus and expected data |
 | `sim/models/` | simulation models of the SRAMs and the clock gate |
-| `flow/` | platform set-up, synthesis configuration, constraints, stage scripts |
-| `scripts/` | the project's own checks and figures |
+| `flow/` | the block's design configuration (`design.tcl`), synthesis configuration, floorplan and constraints |
+| `flow/platform/`, `flow/scripts/` | technology set-up and stage scripts, reused by any sky130 block |
+| `scripts/` | the project's own checks and figures, reused by any sky130 block |
+| `tests/` | generated stimulus and expected data (`cases/`), the reset simulation and the bench at other generator counts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
