@@ -118,7 +118,8 @@ v1.0 rebuild. Two results differ in their bytes:
 - The global-route database is not reproduced byte for byte by the same
   flow on the same input. r14's equals r13's, and the v1.0 rebuild's
   differs from both, although all three were built from the same clock-tree
-  database with the same global-route script. The v1.0 rebuild's file is
+  database with the same global-route settings, and r13 and the v1.0
+  rebuild even with the same script. The v1.0 rebuild's file is
   8 bytes shorter, and the first differing bytes hold a count of 1,676
   against 1,677 in one of the database's internal tables. What the three
   databases hold is the same: ``scripts/stage_content.tcl`` writes each
@@ -126,9 +127,10 @@ v1.0 rebuild. Two results differ in their bytes:
   every net, and both files are identical for the three builds. The
   preferred access point of every pin, the capacity and usage of every
   global-routing cell on every layer, the stage's slack (+0.443 ns at ss,
-  hold +0.102 ns at ff) and its overflow are the same as well. The next
-  stage carries nothing of the difference: r14's antenna database equals
-  the v1.0 rebuild's byte for byte. Which table holds the extra entry was
+  hold +0.102 ns at ff) and its overflow (none, 24.69% of the resources
+  used) are the same as well. The next stage carries nothing of the
+  difference: r14's antenna database equals the v1.0 rebuild's byte for
+  byte. Which table holds the extra entry was
   not found.
 - The antenna database shows the same effect between r13 and the v1.0
   rebuild (DEF and guides identical, slack +0.443 ns and hold +0.100 ns at
