@@ -2,9 +2,9 @@
 .. r14_release.rst    Release run r14 of the reusable flow
 .. ============================================================================
 
-=============================================
+===============================================
 r14: release 1.1, the flow split from the block
-=============================================
+===============================================
 
 1. What was run
 ===============
