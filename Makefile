@@ -63,7 +63,7 @@ SETTINGS      := flow/scripts/settings.tcl flow/design.tcl design.json $(SDCS)
 
 .PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views check-views-faults flow \
         bench ci ci-reuse ci-signoff ci-flow ci-early ci-checks signoff own-checks \
-        bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures FORCE
+        bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures clock-breakdown FORCE
 
 all: gds views
 
@@ -263,6 +263,15 @@ own-checks: gds views power-sources
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views own-checks
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) clock-breakdown
+
+# Clock tree capacitance and power by level, on the signed layout, its
+# parasitics at tt and the workload's activity
+SIGNED        := build/signoff/$(DESIGN)
+clock-breakdown:
+	DATABASE=$(SIGNED)/layout/final.odb SPEF_TT=$(SIGNED)/parasitics/tt_025C_1v80.spef \
+	  ACTIVITY=$(SIGNED)/activity/activity.tcl SIGNED_POWER=$(SIGNED)/power/instances.tsv \
+	  $(OPENROAD) scripts/clock_breakdown.tcl 2>&1 | tee build/clock_breakdown.log
 
 clean:
 	rm -rf build/synth $(RESULTS) $(RESULTS)_*.log build/stamps build/views build/signoff

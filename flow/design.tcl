@@ -93,14 +93,23 @@ set hold_margin      0.10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Leaf clusters below the builder's own choice (20 sinks, 50 um), whose
-# leaf nets of 11 to 17 sinks reached 0.47 to 0.57 ns at ss once routed
-set cts_cluster_size      10
-set cts_cluster_diameter  40
-set cts_sram_reach        150
-set cts_clock_slew_target 0.40
-set cts_clone_distance    150
-set cts_gate_balance      0.15
+# Tree levels on clkbuf_16 and leaves on clkbuf_8. A leaf cluster of 30
+# register clock pins (54 fF) within 80 um carries about 0.07 pF with its wire,
+# which a clkbuf_8 drives within the transition target at ss. Clock gates
+# share a leaf buffer only within 150 um, since the builder's own grouping
+# put four gates up to 1.4 mm apart on one leaf.
+set cts_root_buffer           sky130_fd_sc_hd__clkbuf_16
+set cts_tree_buffers          sky130_fd_sc_hd__clkbuf_16
+set cts_leaf_buffers          sky130_fd_sc_hd__clkbuf_8
+set cts_cluster_size          30
+set cts_cluster_diameter      80
+set cts_gate_cluster_size     4
+set cts_gate_cluster_diameter 150
+set cts_sram_reach            150
+set cts_clock_slew_target     0.40
+set cts_clone_distance        150
+set cts_gate_balance          0.15
+set cts_leaf_balance          0.10
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -3,11 +3,13 @@
 # ============================================================================
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
-# with PICTURE_DB and PICTURE_PNG set.
+# with PICTURE_DB and PICTURE_PNG set, and PICTURE_CLOCK=1 for the clock nets alone.
 source flow/scripts/settings.tcl
 
 set database [setting PICTURE_DB  [file join $results_dir 6_final.odb]]
 set picture  [setting PICTURE_PNG doc/layout.png]
+set clock    [setting PICTURE_CLOCK 0]
+set width    [setting PICTURE_WIDTH 600]
 
 read_db $database
 
@@ -20,7 +22,13 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/met5" visible false
 gui::set_display_controls "Layers/via4" visible false
 
+# Clock nets alone
+if {$clock} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 set die [[ord::get_db_block] getDieArea]
-save_image -width 600 \
+save_image -width $width \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   $picture

@@ -32,17 +32,24 @@ foreach clock [all_clocks] {
 }
 
 # Dummy loads stop the tree builder with CTS-0118 once two corners are
-# loaded, so it balances without them. The leaf clusters of the design
-# configuration are kept smaller than the builder's own choice (20 sinks,
-# 50 um), whose larger leaf nets broke the clock transition limit at ss
-# once routed.
-set cluster_size     [setting CTS_CLUSTER_SIZE     $cts_cluster_size]
-set cluster_diameter [setting CTS_CLUSTER_DIAMETER $cts_cluster_diameter]
+# loaded, so it balances without them.
+set root_buffer      [setting CTS_ROOT_BUFFER           $cts_root_buffer]
+set tree_buffers     [setting CTS_TREE_BUFFERS          $cts_tree_buffers]
+set leaf_buffers     [setting CTS_LEAF_BUFFERS          $cts_leaf_buffers]
+set cluster_size     [setting CTS_CLUSTER_SIZE          $cts_cluster_size]
+set cluster_diameter [setting CTS_CLUSTER_DIAMETER      $cts_cluster_diameter]
+set gate_size        [setting CTS_GATE_CLUSTER_SIZE     $cts_gate_cluster_size]
+set gate_diameter    [setting CTS_GATE_CLUSTER_DIAMETER $cts_gate_cluster_diameter]
+
 clock_tree_synthesis \
-  -buf_list $clock_buffers \
+  -root_buf $root_buffer \
+  -buf_list $tree_buffers \
+  -sink_clustering_buffer $leaf_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
+  -macro_clustering_size $gate_size \
+  -macro_clustering_max_diameter $gate_diameter \
   -repair_clock_nets \
   -dont_use_dummy_load
 
@@ -227,6 +234,18 @@ dict for {clock pins} $sram_clock_pins {
 # Overloaded tree nets
 # ----------------------------------------------------------------------------
 
+# Worst transition on a net
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # A tree net whose loads lie partly far from its driver can reach the 0.5 ns
 # transition limit at ss: in r10 a level net to two north-edge leaves, 450 um
 # away, carried 0.32 pF and reached 0.52 ns at global route. Such a net keeps
@@ -244,13 +263,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
     continue
   }
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
-  }
+  set worst [net_slew $net]
   if {$worst <= $clock_slew_target} {
     continue
   }
@@ -415,6 +428,109 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 puts "cts: $balance_buffers clock buffers put behind early clock gates"
+
+# ----------------------------------------------------------------------------
+# Leaf sizing
+# ----------------------------------------------------------------------------
+
+# The builder's levels differ in wire, so whole leaf clusters arrive early or
+# late. A leaf buffer whose registers arrive at ss more than the leaf balance
+# of the design configuration before its clock's mean is made one size
+# smaller, which also saves power, and one that arrives that much after the
+# mean one size larger. A smaller buffer is kept only where its net stays
+# within the clock transition target.
+set leaf_balance [setting CTS_LEAF_BALANCE $cts_leaf_balance]
+set leaf_sizes   [lsort -dictionary $clock_buffers]
+
+proc leaf_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_name [[$pin instance] cell]]
+    if {[string match *lclkp* $cell] || [[[ord::get_db] findMaster $cell] isBlock]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ ss \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        dict lappend found $clock [$driver getInst] [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+
+# Mean arrival of each leaf's registers less its clock's mean
+proc leaf_offsets {} {
+  set offsets {}
+  dict for {clock pairs} [leaf_arrivals] {
+    set by_leaf {}
+    set times   {}
+    foreach {leaf time} $pairs {
+      dict lappend by_leaf $leaf $time
+      lappend times $time
+    }
+    set clock_mean [mean $times]
+    dict for {leaf leaf_times} $by_leaf {
+      dict set offsets $leaf [expr {[mean $leaf_times] - $clock_mean}]
+    }
+  }
+  return $offsets
+}
+
+set resized_down 0
+set resized_up   0
+set smaller      {}
+dict for {leaf offset} [leaf_offsets] {
+  set master [[$leaf getMaster] getName]
+  set index  [lsearch $leaf_sizes $master]
+  if {$index < 0} {
+    continue
+  }
+  if {$offset < -$leaf_balance && $index > 0} {
+    replace_cell [$leaf getName] [lindex $leaf_sizes [expr {$index - 1}]]
+    lappend smaller $leaf $master
+  } elseif {$offset > $leaf_balance && $index < [llength $leaf_sizes] - 1} {
+    replace_cell [$leaf getName] [lindex $leaf_sizes [expr {$index + 1}]]
+    incr resized_up
+  }
+}
+
+estimate_parasitics -placement
+foreach {leaf master} $smaller {
+  if {[net_slew [[$leaf getFirstOutput] getNet]] > $clock_slew_target} {
+    replace_cell [$leaf getName] $master
+  } else {
+    incr resized_down
+  }
+}
+puts "cts: $resized_down leaf buffers made smaller, $resized_up larger"
+
+# A leaf still more than twice the leaf balance early after sizing gets a
+# small clock buffer beside it, ahead of its input.
+set delay_buffer [lsearch -inline $clock_buffers *clkbuf_4]
+set delayed 0
+dict for {leaf offset} [leaf_offsets] {
+  if {$offset >= -2 * $leaf_balance} {
+    continue
+  }
+  lassign [$leaf getLocation] x y
+  insert_buffer \
+    -load_pins   [get_pins [$leaf getName]/A] \
+    -buffer_cell $delay_buffer \
+    -buffer_name leaf_delay \
+    -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr delayed
+}
+puts "cts: $delayed early leaves delayed"
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
