@@ -311,3 +311,30 @@ and the run or test that covers it.
        (section 11.4).
      - a copy of r11's final database (the net routed straight up met4,
        DRC 0); the ECO stage on r11's routed database (run r12); run r13
+   * - P13
+     - On release 1.1 the clock group took 17.66 mW of the 42.5 mW in
+       standard cells at tt on the workload. The tree had 1,286
+       ``clkbuf_16``; its 513 free-tree leaves drove 6.5 registers each and
+       spent 7.33 mW on their own internal power, against a floor of
+       4.65 mW for the clock pins and the least wire on the workload.
+     - serious
+     - A tree designed for power: larger leaf clusters bounded by load and
+       span, clock gates grouped only within 150 um, and leaf sizing by
+       arrival (section 11.3). Release 1.2 sets a clock group of at most
+       12.0 mW and a block power of at most 103.0 mW.
+     - ``scripts/clock_breakdown.tcl`` and run record r15: 17.66 mW on
+       r14, 9.38 mW on r15 (which failed sign-off on P14)
+   * - P14
+     - The first tree for power (run r15) took its leaf transition target
+       from the 0.5 ns limit at ss. The sign-off command also holds every
+       register clock pin to 150 ps at tt, which is about 0.24 ns at ss on
+       this layout, and 1,280 pins missed it (up to 234 ps). Two tree nets
+       with larger leaves and a far load read 0.543 and 0.533 ns at ss once
+       extracted, against 0.385 ns on the tree stage's estimate.
+     - serious
+     - Leaf clusters and leaf sizing held to 0.20 ns at ss on the estimate,
+       and tree nets to 0.30 ns, which leaves room for the 1.4 times that
+       extraction read on long tree nets (section 11.3).
+     - run r15 (failed on both); the corrected tree taken to detailed route
+       and judged by the sign-off command, run record r15, section 7
+

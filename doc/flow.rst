@@ -552,12 +552,19 @@ stages that read them.
        ``grt_setup_band``, ``hold_margin``
      - 0.70, 0.10, 0.35, 0.25 and 0.10 ns (section 4)
      - placement, clock tree, global route, antenna
+   * - ``cts_root_buffer``, ``cts_tree_buffers``, ``cts_leaf_buffers``
+     - ``clkbuf_16``
+     - clock tree (section 7)
    * - ``cts_cluster_size``, ``cts_cluster_diameter``
-     - 10 sinks, 40 um
+     - 24 sinks, 70 um
+     - clock tree
+   * - ``cts_gate_cluster_size``, ``cts_gate_cluster_diameter``
+     - 4 gates, 150 um
      - clock tree
    * - ``cts_sram_reach``, ``cts_clone_distance``,
-       ``cts_clock_slew_target``, ``cts_gate_balance``
-     - 150 um, 150 um, 0.40 ns, 0.15 ns
+       ``cts_clock_slew_target``, ``cts_gate_balance``, ``cts_leaf_balance``,
+       ``cts_leaf_slew_target``
+     - 150 um, 150 um, 0.30 ns, 0.15 ns, 0.10 ns, 0.20 ns
      - clock tree
    * - ``layer_adjustments``
      - met1 0.45, met2 0.35, met3 and met4 0.10
@@ -608,10 +615,88 @@ the reason.
        side of a tie cell
      - the PDK's rules (antenna ratio, npc.2 beside ``conb_1``)
    * - ``cts.tcl``
-     - clock buffers ``clkbuf_2`` to ``clkbuf_16``, ``clkbuf_16`` at each
-       clock port, ``clkbuf_8`` behind an early gate
+     - leaf sizes ``clkbuf_2`` to ``clkbuf_16``, ``clkbuf_16`` at each
+       clock port, ``clkbuf_8`` behind an early gate, ``clkbuf_4`` ahead of
+       an early leaf
      - the library's clock cells
    * - ``extract.tcl``, ``views.tcl``, ``finish.tcl``
      - the PDK's OpenRCX rules by corner, its cell and SRAM layouts, the
        fill layers
      - the PDK's files
+
+7. Clock tree
+=============
+
+The clock tree stage builds every clock's tree with OpenROAD's tree builder
+and then corrects it in five steps, all in ``flow/scripts/cts.tcl``. The
+block chooses the cells and sizes in its design configuration. The values
+below are this block's, from its specification section 11.3, where the tree
+is derived from the floorplan and from the breakdown of the tree it
+replaced.
+
+.. list-table:: Tree settings and what they do
+   :header-rows: 1
+
+   * - Setting
+     - Value here
+     - Effect
+   * - ``cts_root_buffer``, ``cts_tree_buffers``
+     - ``clkbuf_16``
+     - the root and every level above the leaves; a smaller cell on the
+       upper wires raised the insertion delay by 0.23 ns at ss here
+       and took 23 nets over the transition target
+   * - ``cts_leaf_buffers``
+     - ``clkbuf_16``
+     - the cell of every leaf cluster before sizing
+   * - ``cts_cluster_size``, ``cts_cluster_diameter``
+     - 24 sinks within 70 um
+     - a leaf's load, held by sign-off's 150 ps at every register clock
+       pin at tt
+   * - ``cts_gate_cluster_size``, ``cts_gate_cluster_diameter``
+     - 4 gates within 150 um
+     - clock gates are the builder's macro sinks; without a span its leaf
+       drove four gates 1.4 mm apart
+   * - ``cts_leaf_balance``
+     - 0.10 ns
+     - a leaf this far from its clock's mean arrival at ss is sized one
+       step, and one twice as far early gets a ``clkbuf_4`` ahead of it
+   * - ``cts_clock_slew_target``
+     - 0.30 ns
+     - tree nets over it at ss on the estimate get their far loads on a
+       copy of the driver; extraction read long tree nets 1.4 times higher
+   * - ``cts_leaf_slew_target``
+     - 0.20 ns
+     - a smaller leaf is kept only within it at ss on the estimate, which
+       keeps its clock pins within 150 ps at tt
+   * - ``cts_gate_balance``
+     - 0.15 ns
+     - a gated branch this far ahead of the free tree gets a ``clkbuf_8``
+       behind its gate
+
+A leaf's load is bound by the sign-off command's limit of 150 ps on every
+register clock pin at tt, not by the 0.5 ns transition limit. On this
+layout the clock pins' transition at ss was 1.6 times that at tt, and a
+first tree whose leaves met 0.40 ns at ss (run r15) had 1,280 clock pins
+over 150 ps at tt.
+
+The steps after the builder are the same for any block. Registers left on
+upper-level nets move to the nearest leaf below, behind the same gate. SRAM
+clock pins, taken off the clock before the builder runs, join the nearest
+leaf net or a buffer of their own beside that leaf's driver. Overloaded
+tree nets give their far loads to a copy of their driver. Early gated
+branches get a buffer behind the gate. Leaves are sized by arrival, and
+leaves still early get a small buffer ahead of them.
+
+A next block judges its tree at the tree stage and at global route with two
+scripts. ``scripts/clock_figures.tcl`` gives skew and insertion delay per
+clock and corner. ``scripts/clock_breakdown.tcl`` gives buffers by size,
+loads, wire length, capacitance and power per level and per gated branch,
+and the floor that no tree can go below. ``make clock-breakdown`` runs it on
+the signed layout with the sign-off's SPEF at tt and its activity of the
+workload, where it agrees with the sign-off's power of each clock cell, and
+``make signoff`` runs it at its end. On an earlier stage it takes
+``DATABASE`` alone and estimates the parasitics. Leaf size and cluster load
+set most of a tree's power: on this block a ``clkbuf_16`` leaf of 6.5
+registers spent twice the switching power of its whole leaf net on its own
+internal power.
+

@@ -93,23 +93,25 @@ set hold_margin      0.10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Tree levels on clkbuf_16 and leaves on clkbuf_8. A leaf cluster of 30
-# register clock pins (54 fF) within 80 um carries about 0.07 pF with its wire,
-# which a clkbuf_8 drives within the transition target at ss. Clock gates
-# share a leaf buffer only within 150 um, since the builder's own grouping
-# put four gates up to 1.4 mm apart on one leaf.
+# Every level on clkbuf_16. Sign-off holds each register clock pin to
+# 150 ps at tt, about 0.24 ns at ss, so a leaf takes at most 24 clock pins
+# within 70 um and is made smaller only within 0.20 ns at ss. Extraction
+# read long tree nets 1.4 times the estimate, hence 0.30 ns on tree nets.
+# Clock gates share a leaf buffer only within 150 um, since the builder's
+# own grouping put four gates up to 1.4 mm apart on one leaf.
 set cts_root_buffer           sky130_fd_sc_hd__clkbuf_16
 set cts_tree_buffers          sky130_fd_sc_hd__clkbuf_16
-set cts_leaf_buffers          sky130_fd_sc_hd__clkbuf_8
-set cts_cluster_size          30
-set cts_cluster_diameter      80
+set cts_leaf_buffers          sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size          24
+set cts_cluster_diameter      70
 set cts_gate_cluster_size     4
 set cts_gate_cluster_diameter 150
 set cts_sram_reach            150
-set cts_clock_slew_target     0.40
+set cts_clock_slew_target     0.30
 set cts_clone_distance        150
 set cts_gate_balance          0.15
 set cts_leaf_balance          0.10
+set cts_leaf_slew_target      0.20
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -439,7 +439,8 @@ puts "cts: $balance_buffers clock buffers put behind early clock gates"
 # smaller, which also saves power, and one that arrives that much after the
 # mean one size larger. A smaller buffer is kept only where its net stays
 # within the clock transition target.
-set leaf_balance [setting CTS_LEAF_BALANCE $cts_leaf_balance]
+set leaf_balance     [setting CTS_LEAF_BALANCE     $cts_leaf_balance]
+set leaf_slew_target [setting CTS_LEAF_SLEW_TARGET $cts_leaf_slew_target]
 set leaf_sizes   [lsort -dictionary $clock_buffers]
 
 proc leaf_arrivals {} {
@@ -506,7 +507,7 @@ dict for {leaf offset} [leaf_offsets] {
 
 estimate_parasitics -placement
 foreach {leaf master} $smaller {
-  if {[net_slew [[$leaf getFirstOutput] getNet]] > $clock_slew_target} {
+  if {[net_slew [[$leaf getFirstOutput] getNet]] > $leaf_slew_target} {
     replace_cell [$leaf getName] $master
   } else {
     incr resized_down

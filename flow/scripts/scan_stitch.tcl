@@ -194,6 +194,18 @@ proc unused {inst} {
   return 1
 }
 
+# A port buffer at the pin, inside the core
+proc beside_pin {buffer port} {
+  set block  [ord::get_db_block]
+  set master [$buffer getMaster]
+  set pin    [[lindex [$port getBPins] 0] getBBox]
+  set core   [$block getCoreArea]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set report [open [file join $reports_dir scan_chains.txt] w]
 set tie_master  [[ord::get_db] findMaster $tie_cell]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
@@ -205,11 +217,20 @@ foreach entry $chains {
   if {$input_port eq "NULL"} {
     error "scan: no port $scan_in_port\[$chain\] for chain $chain"
   }
-  set net [$input_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
-    $input_port connect $net
+  set port_net [$input_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    $input_port connect $port_net
   }
+
+  # The port feeds the chain through a buffer of its own beside the pin, as
+  # every other input does. Without it the port met the first flip-flop
+  # wherever hold repair left no delay cell on it.
+  set buffer [odb::dbInst_create $block $buffer_master "${scan_in_port}_buffer_$chain"]
+  set net    [odb::dbNet_create $block "${scan_in_port}_chain_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  beside_pin $buffer $input_port
   set length 0
   set previous [centre [lindex $order 0]]
   foreach inst $order {
@@ -251,12 +272,7 @@ foreach entry $chains {
   set buffer [odb::dbInst_create $block $buffer_master "${scan_out_port}_buffer_$chain"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
-  set pin  [[lindex [$output_port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  beside_pin $buffer $output_port
 
   puts [format "scan: chain %d on %-8s %5d flip-flops, %8.0f um, ends on %s" $chain $clock [llength $order] \
     [expr {$length / double($dbu)}] [[lindex $order end] getName]]
