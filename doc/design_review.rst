@@ -126,7 +126,7 @@ run that covers it. Run names are the testbench runs (``+test=NAME``).
      - sign-off check ``crossings`` in both modes
 
 2. Second review
-===============
+================
 
 A second reading of the plan found the cases below. Each held for the plan
 as it then stood.

@@ -148,12 +148,22 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 655,325 signed
+   * - r15
+     - 2b54020
+     - release run of 1.2's first clock tree, clean build from a fresh clone, sign-off (SIGNOFF FAIL: clock-pin transition at tt, two tree nets over 0.5 ns at ss, one port without buffer)
+     - +0.322 extracted
+     - 0
+     - +0.056 extracted
+     - 0
+     - 0 (sign-off)
+     - 633,608 (not signed)
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
 ``r12_sram_round.rst``, and the release run ``r13_release.rst`` with its
 views in ``r13_views.rst``; r14, the release run of 1.1, in
-``r14_release.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+``r14_release.rst``; r15, the release run of 1.2's first clock tree, which
+failed sign-off, in ``r15_clock_power.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt``, worst paths of r11 and r13 by mode and corner
 in ``reports/r11_worst_paths.txt`` and ``reports/r13_worst_paths.txt``). r10's
 figures are of its ECO stage's extraction of the routed database.

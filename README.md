@@ -14,6 +14,46 @@ The picture is the routed layout of run r13, the release run of 1.0 (met1
 to met4 and the SRAMs; the met5 grid is hidden). Run r14, the release run
 of 1.1, built the same layout.
 
+## Release 1.2, in progress
+
+Release 1.2 rebuilds the `clk` tree for power (specification section 11.3,
+run record `runs/r15_clock_power.rst`). It is not released: its release
+run r15, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
+commit `2b54020`, ended with **SIGNOFF FAIL**. Release 1.1 stays the signed
+release.
+
+The breakdown of release 1.1's tree (`scripts/clock_breakdown.tcl`, `make
+clock-breakdown`) showed 1,286 `clkbuf_16` with leaves of 6.5 registers,
+whose own internal power (9.92 mW) exceeded the switching power of the
+whole clock network. The first tree for power used leaves of up to 30
+registers on `clkbuf_8`, leaf sizing by arrival and clock gates grouped only
+within 150 um. On r15 it met both power targets, but its leaves missed the
+sign-off command's 150 ps limit on register clock pins at tt, two tree nets
+missed the 0.5 ns transition limit at ss once extracted, and the scan
+stitching was found to leave `scan_in[5]` without a port buffer. The tree
+settings and the stitching were corrected after r15 (run record, section
+7). The stitching fix passes placement and the scan shift simulation. The
+corrected tree, routed on release 1.1's placement as trial t13, still left
+25 clock pins over 150 ps at tt and 17 pins over 0.5 ns at ss on tree nets
+fed by the copy step, and would sign at about 12.0 mW, so it had no release
+run. The copy step is the open item of the tree.
+
+| Target of release 1.2 | Required | r15 (commit `2b54020`, not signed) | Release 1.1 (r13/r14) |
+|---|---|---|---|
+| Clock group on the workload at tt | at most 12.0 mW | 9.38 mW | 17.66 mW |
+| Block power on the workload at tt | at most 103.0 mW | 100.05 mW | 108.36 mW |
+| Skew of `clk` at ss / ff, extracted | 0.50 / 0.25 ns | 0.596 / 0.258 ns (missed) | 0.551 / 0.221 ns |
+| Insertion delay of `clk` at ss / ff | reported | 3.415 / 1.282 ns | 3.604 / 1.351 ns |
+| Clock-pin transition at tt | at most 150 ps | 234.2 ps, 1,274 pins over (failed) | 96.9 ps |
+| Setup at ss / hold at ff | slack >= 0 | +0.322 / +0.056 ns | +0.436 / +0.075 ns |
+| Clock buffers | reported | 198 `clkbuf_16`, 278 `clkbuf_8`, 128 `clkbuf_4` | 1,286 `clkbuf_16`, 3 `clkbuf_8` |
+| Clock wire, routed | reported | 126,134 um | 136,228 um |
+| Hold buffers (tree, global route, antenna) | reported | 114, 0, 4 | 99, 1, 2 |
+| Cell area | reported | 633,608 um2 | 655,325 um2 |
+
+Release 1.1 stays buildable from its tag: `git checkout v1.1` and `make
+signoff` in a clean checkout rebuild it (run r14 did so from `d44b179`).
+
 ## Release 1.1
 
 Release 1.1 is commit `d44b179` (tag `v1.1`). It splits the flow from the
@@ -131,7 +171,9 @@ compares the timing models with the netlist and SPEF at the ports (run
 r13, record `r13_views`), `make check-views-faults` shows that comparison
 failing on five bad inputs, and `make signoff` the layout, the views, the project's own
 checks on the final layout and the whole sign-off. `make rc-figures` gives
-the RC fit, the RC correlation and the stage drift.
+the RC fit, the RC correlation and the stage drift. `make clock-breakdown`
+gives the clock trees' buffers, wire, capacitance and power by level on the
+signed layout, and `make signoff` runs it at its end.
 
 The project needs these tools on the path: the `signoff` command (the
 project's sign-off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
