@@ -93,17 +93,20 @@ set hold_margin      0.10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Every level on clkbuf_16. Sign-off holds each register clock pin to
-# 150 ps at tt, about 0.24 ns at ss, so a leaf takes at most 24 clock pins
-# within 70 um and is made smaller only within 0.20 ns at ss. Extraction
-# read long tree nets 1.4 times the estimate, hence 0.30 ns on tree nets.
-# Clock gates share a leaf buffer only within 150 um, since the builder's
-# own grouping put four gates up to 1.4 mm apart on one leaf.
+# Tree levels on clkbuf_16, leaves on clkbuf_8. Sign-off holds each register
+# clock pin to 150 ps at tt; on runs r15 and t13 the extracted transition at
+# tt was at most 0.70 times the placement estimate at ss, so every leaf net
+# is held to 0.20 ns at ss on the estimate, and a clkbuf_8 drove leaves of
+# up to 14 pins within 60 um to 0.18 ns on average. A leaf over the target
+# is made larger and then split. Extraction read long tree nets 1.4 times
+# the estimate, hence 0.30 ns on tree nets. Clock gates share a leaf buffer
+# only within 150 um, since the builder's own grouping put four gates up to
+# 1.4 mm apart on one leaf.
 set cts_root_buffer           sky130_fd_sc_hd__clkbuf_16
 set cts_tree_buffers          sky130_fd_sc_hd__clkbuf_16
-set cts_leaf_buffers          sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size          24
-set cts_cluster_diameter      70
+set cts_leaf_buffers          sky130_fd_sc_hd__clkbuf_8
+set cts_cluster_size          14
+set cts_cluster_diameter      60
 set cts_gate_cluster_size     4
 set cts_gate_cluster_diameter 150
 set cts_sram_reach            150

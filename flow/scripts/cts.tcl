@@ -208,9 +208,11 @@ dict for {clock pins} $sram_clock_pins {
     puts [format "%s on %s, %.0f um from its nearest pin" \
       $pin_name [$best_net getName] [ord::dbu_to_microns $best_distance]]
 
-    # A pin far from every leaf gets a leaf buffer of its own, beside the
-    # leaf's driver and fed like it, which drives the long wire with a sharp
-    # edge at the same arrival.
+    # A pin far from every leaf gets a leaf buffer of its own, fed like the
+    # leaf's driver, which drives the SRAM's wire with a sharp edge at about
+    # the same arrival. It stands on the line from the leaf's driver to the
+    # pin, at the reach from the pin: beside the driver, on t25, its 400 um
+    # of wire brought the SRAM pin to 0.213 ns at ss on the estimate.
     set leaf_driver [[$best_net getFirstOutput] getInst]
     if {[ord::dbu_to_microns $best_distance] > $sram_buffer_distance} {
       foreach input [$leaf_driver getITerms] {
@@ -219,6 +221,10 @@ dict for {clock pins} $sram_clock_pins {
         }
       }
       lassign [$leaf_driver getLocation] x y
+      set length [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+      set share  [expr {$length > 0 ? min(1.0, [ord::microns_to_dbu $sram_buffer_distance] / double($length)) : 1.0}]
+      set x [expr {round([$box xCenter] + ($x - [$box xCenter]) * $share)}]
+      set y [expr {round([$box yCenter] + ($y - [$box yCenter]) * $share)}]
       insert_buffer \
         -load_pins   [get_pins $pin_name] \
         -buffer_cell [[$leaf_driver getMaster] getName] \
@@ -233,6 +239,15 @@ dict for {clock pins} $sram_clock_pins {
 # ----------------------------------------------------------------------------
 # Overloaded tree nets
 # ----------------------------------------------------------------------------
+
+# The placement estimate made again, and the timing brought up to date with
+# it. Without the timing update the timer kept transitions from before the
+# last edits (on trial t22 a net split in two read its old value on both
+# halves).
+proc estimate_clock_nets {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 
 # Worst transition on a net
 proc net_slew {net} {
@@ -253,7 +268,7 @@ proc net_slew {net} {
 # among the far loads, takes the others at the same depth of the tree.
 set clock_slew_target [setting CTS_CLOCK_SLEW_TARGET $cts_clock_slew_target]
 set clone_distance    [setting CTS_CLONE_DISTANCE    $cts_clone_distance]
-estimate_parasitics -placement
+estimate_clock_nets
 set clones 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -505,7 +520,7 @@ dict for {leaf offset} [leaf_offsets] {
   }
 }
 
-estimate_parasitics -placement
+estimate_clock_nets
 foreach {leaf master} $smaller {
   if {[net_slew [[$leaf getFirstOutput] getNet]] > $leaf_slew_target} {
     replace_cell [$leaf getName] $master
@@ -532,6 +547,139 @@ dict for {leaf offset} [leaf_offsets] {
   incr delayed
 }
 puts "cts: $delayed early leaves delayed"
+
+# The delay buffers sharpen nothing: a leaf behind one sees a slower input
+# edge, and on t13 such a leaf read 0.268 ns at ss on the estimate, 165 ps
+# at tt once extracted. On r15 and t13 the extracted transition at tt was at
+# most 0.70 times this estimate at ss on every leaf net. Every net that the
+# tree's buffers drive is therefore checked last against its target: the
+# leaf target where it reaches a register, a clock gate or an SRAM, the tree
+# target where it reaches only clock buffers.
+proc slow_clock_nets {leaf_target tree_target} {
+  estimate_clock_nets
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set target $tree_target
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
+        set target $leaf_target
+        break
+      }
+    }
+    set worst [net_slew $net]
+    if {$worst > $target} {
+      lappend slow $net $worst $target
+    }
+  }
+  return $slow
+}
+
+# First the driver is made one size larger, pass by pass.
+set resized_last 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed 0
+  foreach {net worst target} [slow_clock_nets $leaf_slew_target $clock_slew_target] {
+    set instance [[$net getFirstOutput] getInst]
+    set index [lsearch $leaf_sizes [[$instance getMaster] getName]]
+    if {$index >= 0 && $index < [llength $leaf_sizes] - 1} {
+      replace_cell [$instance getName] [lindex $leaf_sizes [expr {$index + 1}]]
+      incr changed
+    }
+  }
+  incr resized_last $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "cts: $resized_last clock buffers made larger for the transition targets"
+
+# A net still over its target on the largest buffer is split: a second
+# buffer of the same size stands beside its driver, fed from the same net,
+# and takes the loads on one side of the median along the loads' longer
+# span. Its arrival stays at the same depth, and the net above gains one
+# pin beside the driver and no wire. (A copy placed among far loads, as the
+# copy step does, moved the long wire one level up on t13, and repeating
+# that step made the level nets longer with each pass.)
+proc split_clock_net {net} {
+  set block    [ord::get_db_block]
+  set original [[$net getFirstOutput] getInst]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [$box xCenter] [$box yCenter] $iterm]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_span >= $y_span ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+
+  set input {}
+  foreach iterm [$original getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set name [$original getName]_split
+  set index 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    incr index
+    set name [$original getName]_split$index
+  }
+  set split [odb::dbInst_create $block [$original getMaster] $name]
+  lassign [$original getLocation] x y
+  $split setLocation $x $y
+  $split setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $split_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$split findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$split getFirstOutput] connect $split_net
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  return 1
+}
+
+set split_nets 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set changed 0
+  foreach {net worst target} [slow_clock_nets $leaf_slew_target $clock_slew_target] {
+    if {[split_clock_net $net]} {
+      puts [format "cts: %s at %.3f ns over %.2f split" [$net getName] $worst $target]
+      incr changed
+    }
+  }
+  global_connect
+  incr split_nets $changed
+  if {!$changed} {
+    break
+  }
+}
+foreach {net worst target} [slow_clock_nets $leaf_slew_target $clock_slew_target] {
+  puts [format "cts: %s still at %.3f ns over %.2f" [$net getName] $worst $target]
+}
+puts "cts: $split_nets clock nets split"
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
