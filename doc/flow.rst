@@ -646,10 +646,11 @@ replaced.
        upper wires raised the insertion delay by 0.23 ns at ss here
        and took 23 nets over the transition target
    * - ``cts_leaf_buffers``
-     - ``clkbuf_16``
-     - the cell of every leaf cluster before sizing
+     - ``clkbuf_8``
+     - the cell of every leaf cluster before sizing; a ``clkbuf_16`` spends
+       about twice its internal power
    * - ``cts_cluster_size``, ``cts_cluster_diameter``
-     - 24 sinks within 70 um
+     - 14 sinks within 60 um
      - a leaf's load, held by sign-off's 150 ps at every register clock
        pin at tt
    * - ``cts_gate_cluster_size``, ``cts_gate_cluster_diameter``
@@ -663,11 +664,12 @@ replaced.
    * - ``cts_clock_slew_target``
      - 0.30 ns
      - tree nets over it at ss on the estimate get their far loads on a
-       copy of the driver; extraction read long tree nets 1.4 times higher
+       copy of the driver, and at the end a larger driver or a split;
+       extraction read long tree nets 1.4 times higher
    * - ``cts_leaf_slew_target``
      - 0.20 ns
-     - a smaller leaf is kept only within it at ss on the estimate, which
-       keeps its clock pins within 150 ps at tt
+     - every leaf net ends within it at ss on the estimate, by a larger
+       driver or a split; extraction at tt read at most 0.70 times it
    * - ``cts_gate_balance``
      - 0.15 ns
      - a gated branch this far ahead of the free tree gets a ``clkbuf_8``
@@ -675,9 +677,9 @@ replaced.
 
 A leaf's load is bound by the sign-off command's limit of 150 ps on every
 register clock pin at tt, not by the 0.5 ns transition limit. On this
-layout the clock pins' transition at ss was 1.6 times that at tt, and a
-first tree whose leaves met 0.40 ns at ss (run r15) had 1,280 clock pins
-over 150 ps at tt.
+layout the extracted transition at tt of a leaf net was at most 0.70 times
+the placement estimate at ss, and a first tree whose leaves met 0.40 ns at
+ss (run r15) had 1,274 clock pins over 150 ps at tt.
 
 The steps after the builder are the same for any block. Registers left on
 upper-level nets move to the nearest leaf below, behind the same gate. SRAM
@@ -685,7 +687,11 @@ clock pins, taken off the clock before the builder runs, join the nearest
 leaf net or a buffer of their own beside that leaf's driver. Overloaded
 tree nets give their far loads to a copy of their driver. Early gated
 branches get a buffer behind the gate. Leaves are sized by arrival, and
-leaves still early get a small buffer ahead of them.
+leaves still early get a small buffer ahead of them. Last, every clock net
+over its target gets a larger driver and then a second driver beside the
+first that takes half its loads. Each step brings the timing up to date
+after the placement estimate (``sta::worst_slack_cmd``): the estimate alone
+left the timer's transitions from before the step's edits.
 
 A next block judges its tree at the tree stage and at global route with two
 scripts. ``scripts/clock_figures.tcl`` gives skew and insertion delay per

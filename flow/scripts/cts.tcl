@@ -208,11 +208,12 @@ dict for {clock pins} $sram_clock_pins {
     puts [format "%s on %s, %.0f um from its nearest pin" \
       $pin_name [$best_net getName] [ord::dbu_to_microns $best_distance]]
 
-    # A pin far from every leaf gets a leaf buffer of its own, fed like the
-    # leaf's driver, which drives the SRAM's wire with a sharp edge at about
-    # the same arrival. It stands on the line from the leaf's driver to the
-    # pin, at the reach from the pin: beside the driver, on t25, its 400 um
-    # of wire brought the SRAM pin to 0.213 ns at ss on the estimate.
+    # A pin far from every leaf gets a leaf buffer of its own, beside the
+    # leaf's driver and fed like it, which drives the long wire with a sharp
+    # edge at the same arrival. (Placed 150 um from the pin instead, on
+    # trial t27, it moved 200 um of wire to the net that feeds it, which
+    # read 0.486 ns at ss once extracted against 0.261 on the estimate: the
+    # route to an SRAM's channel is longer than the estimate's.)
     set leaf_driver [[$best_net getFirstOutput] getInst]
     if {[ord::dbu_to_microns $best_distance] > $sram_buffer_distance} {
       foreach input [$leaf_driver getITerms] {
@@ -221,10 +222,6 @@ dict for {clock pins} $sram_clock_pins {
         }
       }
       lassign [$leaf_driver getLocation] x y
-      set length [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-      set share  [expr {$length > 0 ? min(1.0, [ord::microns_to_dbu $sram_buffer_distance] / double($length)) : 1.0}]
-      set x [expr {round([$box xCenter] + ($x - [$box xCenter]) * $share)}]
-      set y [expr {round([$box yCenter] + ($y - [$box yCenter]) * $share)}]
       insert_buffer \
         -load_pins   [get_pins $pin_name] \
         -buffer_cell [[$leaf_driver getMaster] getName] \
