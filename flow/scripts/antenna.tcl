@@ -53,7 +53,26 @@ set hold_margin  [setting HOLD_MARGIN      $hold_margin]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 # Slew and capacitance on the global-route estimate, timing on the Steiner
 # estimate, as in the global-route stage.
+#
+# On release run r16 the incremental router found no routes here after the
+# diode rounds (EST-0005): it starts afresh when any net has wires, and
+# before detailed routing only the antenna check leaves wires behind. Such
+# wires are removed first, and should the routes still be missing, the nets
+# are routed again in full.
+set left_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr left_wires
+  }
+}
+puts "antenna: $left_wires nets with wires left by the repair, removed"
 global_route -start_incremental
+if {![grt::have_routes]} {
+  puts "antenna: no global routes after the repair, so the nets are routed again"
+  global_route -congestion_iterations 30 -allow_congestion
+  puts "antenna: [check_antennas] nets after routing again"
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
