@@ -335,6 +335,35 @@ and the run or test that covers it.
      - Leaf clusters and leaf sizing held to 0.20 ns at ss on the estimate,
        and tree nets to 0.30 ns, which leaves room for the 1.4 times that
        extraction read on long tree nets (section 11.3).
-     - run r15 (failed on both); the corrected tree taken to detailed route
-       and judged by the sign-off command, run record r15, section 7
+     - run r15 (failed on both); trial t13, run record r15, section 7, and
+       its cause in P15; run r17 (sign-off's clocks and electrical checks
+       pass, worst register clock pin 122.1 ps at tt)
+   * - P15
+     - After the placement estimate was made again, the tree stage read
+       the transitions of before its own edits, because the timer updates
+       them only with the timing. Its copy step, its check of smaller
+       leaves and a repeated copy step therefore acted on stale values: on
+       t13 a ``clkbuf_8`` leaf was kept at 0.268 ns at ss on the estimate
+       (165 ps at tt extracted), and a repeated copy step copied the same
+       nets again and again (up to 377 copies, trials t16 to t18).
+     - serious
+     - Every step of the tree stage brings the timing up to date after the
+       estimate, and the stage ends by checking every clock net against
+       its target, with a larger driver and then a split beside the driver
+       (section 11.3).
+     - trials t22 to t28 and the routed trial t27 (run record r16,
+       sections 2 and 4); run r17
+   * - P16
+     - On run r16 the antenna stage's incremental repair found no global
+       routes after four diode rounds (``EST-0005``), and make stopped. The
+       cause inside the router was not found; no net had wires.
+     - serious
+     - Where the router holds no routes, the nets are routed again in full
+       before the repair (``flow/scripts/antenna.tcl``). That path loses the
+       routes that the diode rounds changed: on r16's database it left 235
+       nets over the ratio to the route stage, whose three diode rounds
+       left one, which sign-off would fail. It is open. On r17 the path was
+       not taken.
+     - r16's global-route database, run again in sessions of their own
+       (run record r16, section 5); run r17
 

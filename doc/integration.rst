@@ -27,6 +27,18 @@ an empty build folder, and its sign-off and own checks passed. ``make views``
 writes the views that the figures come from, and ``make check-views`` checks
 them (section 12).
 
+Release 1.2 (run r17) rebuilt the ``clk`` tree for power and kept the
+outline, the pins, the grid and the constraints. Its views were written by
+the same ``make views`` and pass ``make check-views`` at ss, tt and ff. On
+r17 the register clock pins of ``clk`` arrive at 3.372 ns on average at ss
+and 1.266 ns at ff, with a skew of 0.545 ns and 0.201 ns, the SRAM clock
+pins 0.020 ns earlier (ss) and 0.004 ns later (ff) than the registers on
+average, and the ``ring_clk`` registers at 1.088 ns (ss) and 0.422 ns (ff),
+with a skew of 0.078 ns and 0.038 ns (``scripts/clock_figures.tcl`` on the
+SPEF views). Its block power on the workload at tt is 102.07 mW. The
+other figures of these notes, the insertion-delay table of section 5 and
+the power table included, are r13's and were not measured again on r17.
+
 2. Views
 ========
 

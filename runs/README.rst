@@ -157,13 +157,32 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 633,608 (not signed)
+   * - r16
+     - 941ed12
+     - release run of 1.2's second clock tree, clean build from a fresh clone; stopped in the antenna stage (EST-0005 after the diode rounds)
+     - +0.278 global route
+     - 0
+     - +0.101 global route
+     - 0
+     - not routed
+     - not measured
+   * - r17
+     - 285f1db
+     - release run of 1.2's second clock tree, clean build from a fresh clone, sign-off (SIGNOFF PASS)
+     - +0.269 extracted
+     - 0
+     - +0.069 extracted
+     - 0
+     - 0 (sign-off)
+     - 638,435 signed
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
 ``r12_sram_round.rst``, and the release run ``r13_release.rst`` with its
 views in ``r13_views.rst``; r14, the release run of 1.1, in
 ``r14_release.rst``; r15, the release run of 1.2's first clock tree, which
-failed sign-off, in ``r15_clock_power.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+failed sign-off, in ``r15_clock_power.rst``; r16 and r17, the release runs
+of its second clock tree, in ``r16_release.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt``, worst paths of r11 and r13 by mode and corner
 in ``reports/r11_worst_paths.txt`` and ``reports/r13_worst_paths.txt``). r10's
 figures are of its ECO stage's extraction of the routed database.

@@ -10,46 +10,62 @@ SRAMs, and is configured over a 25 MHz register ring.
 
 ![Routed block: seven SRAMs in two rows, signal wiring on met1 to met4 in the street between them](doc/layout.png)
 
-The picture is the routed layout of run r13, the release run of 1.0 (met1
-to met4 and the SRAMs; the met5 grid is hidden). Run r14, the release run
-of 1.1, built the same layout.
+The picture is the routed layout of run r17, the release run of 1.2 (met1
+to met4 and the SRAMs; the met5 grid is hidden), made by
+`scripts/layout_picture.tcl`.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 rebuilds the `clk` tree for power (specification section 11.3,
-run record `runs/r15_clock_power.rst`). It is not released: its release
-run r15, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
-commit `2b54020`, ended with **SIGNOFF FAIL**. Release 1.1 stays the signed
-release.
+run records `runs/r15_clock_power.rst` and `runs/r16_release.rst`). Its
+release run is r17: one `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone of commit `285f1db`, with an empty build folder and the locked limits
+and testbench beside it, started once at 19:12 and not touched until it
+ended at 21:59. Its sign-off verdict is **SIGNOFF PASS** (29 checks
+passed; frozen, rebuilt, levels, faults and record had nothing to judge, as
+the run wrote the record). `make check-views` passes on its hand-off views.
+`signoff run --release` has not yet been run on r17's layout, so release 1.2
+has no tag yet; release 1.1 (tag `v1.1`) stays the tagged release until
+then.
 
 The breakdown of release 1.1's tree (`scripts/clock_breakdown.tcl`, `make
 clock-breakdown`) showed 1,286 `clkbuf_16` with leaves of 6.5 registers,
 whose own internal power (9.92 mW) exceeded the switching power of the
-whole clock network. The first tree for power used leaves of up to 30
-registers on `clkbuf_8`, leaf sizing by arrival and clock gates grouped only
-within 150 um. On r15 it met both power targets, but its leaves missed the
-sign-off command's 150 ps limit on register clock pins at tt, two tree nets
-missed the 0.5 ns transition limit at ss once extracted, and the scan
-stitching was found to leave `scan_in[5]` without a port buffer. The tree
-settings and the stitching were corrected after r15 (run record, section
-7). The stitching fix passes placement and the scan shift simulation. The
-corrected tree, routed on release 1.1's placement as trial t13, still left
-25 clock pins over 150 ps at tt and 17 pins over 0.5 ns at ss on tree nets
-fed by the copy step, and would sign at about 12.0 mW, so it had no release
-run. The copy step is the open item of the tree.
+whole clock network. The first tree for power (run r15) met both power
+targets but failed sign-off on the clock-pin transition at tt and on two
+tree nets at ss. The second form, which r17 built, has leaves on `clkbuf_8`
+of at most 14 register clock pins within 60 um, held to 0.20 ns at ss on
+the placement estimate (about 140 ps at tt at worst), and ends the tree
+stage by checking every clock net against its target, making its driver
+larger and then splitting the net beside its driver. The tree stage now
+brings the timing up to date after each placement estimate: without that,
+the timer had kept the transitions from before each edit, which is why the
+corrected first form (trial t13) still kept leaves over the target. Run
+r16, the first release run of the second form, stopped in the antenna stage
+on a router fault, which the stage now routes round (run record r16,
+section 5).
 
-| Target of release 1.2 | Required | r15 (commit `2b54020`, not signed) | Release 1.1 (r13/r14) |
+| Target of release 1.2 | Required | r17 (commit `285f1db`) | Release 1.1 (r13/r14) |
 |---|---|---|---|
-| Clock group on the workload at tt | at most 12.0 mW | 9.38 mW | 17.66 mW |
-| Block power on the workload at tt | at most 103.0 mW | 100.05 mW | 108.36 mW |
-| Skew of `clk` at ss / ff, extracted | 0.50 / 0.25 ns | 0.596 / 0.258 ns (missed) | 0.551 / 0.221 ns |
-| Insertion delay of `clk` at ss / ff | reported | 3.415 / 1.282 ns | 3.604 / 1.351 ns |
-| Clock-pin transition at tt | at most 150 ps | 234.2 ps, 1,274 pins over (failed) | 96.9 ps |
-| Setup at ss / hold at ff | slack >= 0 | +0.322 / +0.056 ns | +0.436 / +0.075 ns |
-| Clock buffers | reported | 198 `clkbuf_16`, 278 `clkbuf_8`, 128 `clkbuf_4` | 1,286 `clkbuf_16`, 3 `clkbuf_8` |
-| Clock wire, routed | reported | 126,134 um | 136,228 um |
-| Hold buffers (tree, global route, antenna) | reported | 114, 0, 4 | 99, 1, 2 |
-| Cell area | reported | 633,608 um2 | 655,325 um2 |
+| Sign-off against the locked limits and testbench | SIGNOFF PASS | PASS | PASS |
+| Clock group on the workload at tt | at most 12.0 mW | 11.43 mW | 17.66 mW |
+| Block power on the workload at tt | at most 103.0 mW | 102.07 mW | 108.36 mW |
+| Skew of `clk` at ss / ff, extracted | 0.50 / 0.25 ns | 0.545 (missed) / 0.201 ns | 0.551 / 0.221 ns |
+| Insertion delay of `clk` at ss / ff (mean) | reported | 3.372 / 1.266 ns | 3.604 / 1.351 ns |
+| Clock-pin transition at tt | at most 150 ps | 122.1 ps | 96.9 ps |
+| Setup at ss / hold at ff | slack >= 0 | +0.269 / +0.069 ns | +0.436 / +0.075 ns |
+| Stage guard bands (tree 0.35, global route 0.25 ns) | met at each stage | +0.431, +0.331 | +0.592, +0.443 |
+| Clock buffers | reported | 288 `clkbuf_16`, 474 `clkbuf_8`, 161 `clkbuf_4` | 1,286 `clkbuf_16`, 3 `clkbuf_8` |
+| Clock wire, routed | reported | 132,847 um | 136,228 um |
+| Hold buffers (tree, global route, antenna) | reported | 102, 0, 3 | 99, 1, 2 |
+| Cell area | reported | 638,435 um2 | 655,325 um2 |
+| Static IR drop | within 3% | 0.27% | 0.28% |
+
+The `clk` skew at ss stays on the pending list (`clock_skew`, 0.545 ns
+against 0.50): the tree stage read 0.519 ns and extraction added the rest,
+as on r15 (0.407 to 0.596). The figures of the targets table below are
+r13's and stay release 1.1's; the rows that release 1.2 changes are those of
+this table.
 
 Release 1.1 stays buildable from its tag: `git checkout v1.1` and `make
 signoff` in a clean checkout rebuild it (run r14 did so from `d44b179`).
