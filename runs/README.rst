@@ -168,7 +168,7 @@ without the SRAMs.
      - not measured
    * - r17
      - 285f1db
-     - release run of 1.2's second clock tree, clean build from a fresh clone, sign-off (SIGNOFF PASS)
+     - release run of 1.2's second clock tree, clean build from a fresh clone, sign-off (SIGNOFF PASS), then ``signoff run --release`` (SIGNOFF PASS, 30 checks)
      - +0.269 extracted
      - 0
      - +0.069 extracted

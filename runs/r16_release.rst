@@ -27,7 +27,8 @@ section 5. A second run from commit ``511ad78`` (the SRAM clock buffers
 beside their leaf's driver again, section 4) was started at 18:54 and
 stopped by hand in synthesis once r16's fault was known; it produced no
 stage result. Run r17, from commit ``285f1db``, which carries the antenna
-stage's fix, is the release run (section 6).
+stage's fix, is the release run (section 6), and ``signoff run
+--release`` on its layout passes the release bars (section 7).
 
 
 2. Trials at the tree stage
@@ -272,7 +273,7 @@ that database in a folder of its own with 6 threads, found 222 nets over
 the ratio after detailed route, and its three diode rounds left 4, then 1,
 then 1 (setup +0.279 ns, hold +0.101 ns): sign-off's antenna check would
 fail such a layout. The new path therefore keeps the flow running but is
-not a fix; it is open (section 7). Run r17 did not take it.
+not a fix; it is open (section 8). Run r17 did not take it.
 
 6. Release run r17
 ==================
@@ -416,7 +417,62 @@ of section 2 of run record r15 (4.65 mW on the workload) is unchanged. The
 per-level tables are in the clock breakdown's log of the run
 (``build/clock_breakdown.log``); on the free tree of ``clk`` the leaves are
 ``clkbuf_8`` in the main, with ``clkbuf_16`` where a leaf was late or over
-its target and ``clkbuf_4`` where it was early.
+its target and ``clkbuf_4`` where it was early. The log is kept as
+``reports/r17_clock_breakdown.txt``; the table below sums its rows of the
+free tree of ``clk`` by level, in the form of the tables of release 1.1
+and r15 in run record r15 (sections 2 and 5).
+
+.. list-table:: Free tree of clk on r17 (signed layout)
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Wire (um)
+     - Pins (pF)
+     - Wire (pF)
+     - Internal (mW)
+     - Switching (mW)
+   * - 0 to 3
+     - 6 ``clkbuf_16`` (port net and port buffer included)
+     - 3,242
+     - 0.098
+     - 0.564
+     - 0.090
+     - 0.176
+   * - 4 to 6
+     - 28 ``clkbuf_16``, 2 ``clkbuf_8``
+     - 12,320
+     - 0.630
+     - 2.252
+     - 0.438
+     - 0.778
+   * - 7
+     - 50 ``clkbuf_16``, 1 ``clkbuf_8``
+     - 22,613
+     - 1.649
+     - 4.231
+     - 0.764
+     - 1.587
+   * - 8 (3,120 register clock pins)
+     - 73 ``clkbuf_16``, 211 ``clkbuf_8``, 68 ``clkbuf_4``
+     - 34,159
+     - 7.643
+     - 5.302
+     - 2.889
+     - 3.495
+   * - 9 (217 register clock pins)
+     - 14 ``clkbuf_8``, 9 ``clkbuf_4``
+     - 2,369
+     - 0.479
+     - 0.386
+     - 0.142
+     - 0.234
+
+The same 3,337 register clock pins hang on 375 leaf nets on r17 (levels 8
+and 9) against 513 on release 1.1, whose leaves were all ``clkbuf_16``
+(run record r15, section 2). The leaf drivers' internal power fell from
+7.33 mW to 3.03 mW; the leaf wire is 36,528 um against 34,323 um, and the
+wire of all clock nets 132,847 um against 136,228 um.
 
 The worst path of each group, by mode and corner, is in
 ``reports/r17_worst_paths.txt``.
@@ -425,12 +481,37 @@ The worst path of each group, by mode and corner, is in
 
    Clock nets of r17's routed layout alone, with the SRAMs.
 
-7. Open
+7. The release bars
+===================
+
+``signoff run --release`` ran on r17's layout in the same checkout, with an
+output folder of its own and 12 jobs, and nothing else on the machine
+(22:29 to 23:07 on the day after r17). The checkout's pending list was the
+release commit's, whose ``clock_skew`` row still quoted r13's figure; the
+row's text was brought to r17's figure afterwards, in records only. The
+release bars allow no open item, and every check passed, the record
+included:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1297 s
+   PASS  drc          3 of 3 items passed, 2227 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS percale_cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal r17's record to the last digit (setup +0.269488 ns,
+hold +0.068647 ns, 102.069 mW, 12,546 excepted endpoints, 638,435 um2 of cells),
+so the record was not written again. The hand-off views of r17 pass ``make
+check-views`` (ss, tt and ff, both modes). Release 1.2 is tagged ``v1.2``
+on the commit that records this run; it differs from ``285f1db`` in records
+and documents only, so ``make signoff`` from the tag builds r17's layout.
+
+8. Open
 =======
 
-- ``signoff run --release`` has not been run on r17's layout; release 1.2
-  has no tag until it has. The hand-off views of r17 pass ``make
-  check-views`` (ss, tt and ff, both modes).
 - The skew target of ``clk`` at ss (0.50 ns, specification section 11.3)
   was missed again (0.545 ns; 0.201 ns at ff meets 0.25 ns), and the
   ``clock_skew`` row stays on the pending list. The tree stage read 0.519 ns,

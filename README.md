@@ -23,10 +23,12 @@ clone of commit `285f1db`, with an empty build folder and the locked limits
 and testbench beside it, started once at 19:12 and not touched until it
 ended at 21:59. Its sign-off verdict is **SIGNOFF PASS** (29 checks
 passed; frozen, rebuilt, levels, faults and record had nothing to judge, as
-the run wrote the record). `make check-views` passes on its hand-off views.
-`signoff run --release` has not yet been run on r17's layout, so release 1.2
-has no tag yet; release 1.1 (tag `v1.1`) stays the tagged release until
-then.
+the run wrote the record). `signoff run --release` on r17's layout, against
+that record, also gives **SIGNOFF PASS** (30 checks, the record included;
+run record r16, section 7), and `make check-views` passes on its hand-off
+views. Release 1.2 is tagged `v1.2` on the commit that records that run,
+which differs from `285f1db` in records and documents only: `git checkout
+v1.2` and `make signoff` in a clean checkout build r17's layout.
 
 The breakdown of release 1.1's tree (`scripts/clock_breakdown.tcl`, `make
 clock-breakdown`) showed 1,286 `clkbuf_16` with leaves of 6.5 registers,
