@@ -356,14 +356,21 @@ and the run or test that covers it.
    * - P16
      - On run r16 the antenna stage's incremental repair found no global
        routes after four diode rounds (``EST-0005``), and make stopped. The
-       cause inside the router was not found; no net had wires.
+       stage's first route had ended with congestion, and the incremental
+       start, called without ``-allow_congestion``, took away the router's
+       permission to hold a congested route.
      - serious
-     - Where the router holds no routes, the nets are routed again in full
-       before the repair (``flow/scripts/antenna.tcl``). That path loses the
-       routes that the diode rounds changed: on r16's database it left 235
-       nets over the ratio to the route stage, whose three diode rounds
-       left one, which sign-off would fail. It is open. On r17 the path was
-       not taken.
+     - Release 1.2 routes the nets again in full where the router holds no
+       routes, which loses the routes that the diode rounds changed (on
+       r16's database one net over the ratio after the route stage); r17
+       did not take that path. On ``main`` after the tag, both incremental
+       calls of the antenna stage repeat ``-allow_congestion`` and the stage
+       stops if routes are still missing: on r16's database it then left 6
+       nets to the route stage and the route stage 0. Open until a release
+       run takes it; the global-route stage's incremental calls still lack
+       the flag.
      - r16's global-route database, run again in sessions of their own
-       (run record r16, section 5); run r17
+       (run record r16, section 5); run r17; the antenna and route stages
+       after the tag on r16's database, and the antenna stage with the old
+       incremental start
 

@@ -275,6 +275,55 @@ then 1 (setup +0.279 ns, hold +0.101 ns): sign-off's antenna check would
 fail such a layout. The new path therefore keeps the flow running but is
 not a fix; it is open (section 8). Run r17 did not take it.
 
+The cause, found after the release
+----------------------------------
+
+Each call of ``global_route`` sets the router's permission to end with
+congestion from its own flags, and the router reports no routes
+(``grt::have_routes`` 0) while its route is congested without that
+permission. The antenna stage's first route on r16 ended with congestion
+(``GRT-0115``), which r17's did not, and ``global_route
+-start_incremental`` was called without ``-allow_congestion``: the routes
+were there, but the estimate could not use them. With ``-allow_congestion``
+on both incremental calls, the stage run on r16's global-route database in
+a folder of its own (6 threads) read ``grt::have_routes`` 1 after the
+incremental start, kept the jumpers of the diode rounds and left 6 nets
+over the ratio after its repair (235 by the full route), with setup
++0.279 ns and hold +0.101 ns. The route stage on that database (6 threads)
+then found 36 nets over the ratio after detailed route, 1 after its first
+diode round and 0 after its second, with no routing violation, setup
++0.279 ns and hold +0.101 ns: the route stage's result that r16 would have
+had.
+
+The antenna stage on ``main`` after the tag ``v1.2`` makes both
+incremental calls with ``-allow_congestion`` and stops, rather than routing
+the nets again in full, should the router still hold no routes. Given the
+old incremental start on r16's database, through the wrapper below, the
+stage stopped there with status 1 and wrote no database:
+
+.. code-block:: tcl
+
+   rename global_route flow_global_route
+   proc global_route {args} {
+     if {[lsearch -exact $args -start_incremental] >= 0} {
+       set args [lsearch -all -inline -not -exact $args -allow_congestion]
+     }
+     uplevel 1 [list flow_global_route {*}$args]
+   }
+   source flow/scripts/antenna.tcl
+
+.. code-block:: text
+
+   antenna: 0 nets with wires left by the repair, removed
+   Error: bad_input.tcl, 10 antenna: the router holds no global routes after the diode rounds
+
+No
+release run has been made with this stage; release 1.2 (``285f1db``) keeps
+the stage with the full route. The global-route stage makes its incremental
+calls without ``-allow_congestion`` as before: should its first route end
+with congestion, its estimate would find no routes and make would stop
+there (not seen on any run so far).
+
 6. Release run r17
 ==================
 
@@ -516,10 +565,14 @@ and documents only, so ``make signoff`` from the tag builds r17's layout.
   was missed again (0.545 ns; 0.201 ns at ff meets 0.25 ns), and the
   ``clock_skew`` row stays on the pending list. The tree stage read 0.519 ns,
   and extraction added the rest, as on r15.
-- The antenna stage's new path, taken only where the router holds no
-  routes after the diode rounds, left one net over the antenna ratio after
-  the route stage on r16's database (section 5). The cause inside the
-  router is not known. A layout built that way would fail sign-off.
+- Release 1.2's antenna stage, where the router holds no routes after the
+  diode rounds, routes the nets again in full, which left one net over the
+  antenna ratio after the route stage on r16's database (section 5); a
+  layout built that way would fail sign-off. The cause is now known
+  (section 5), and the stage on ``main`` after the tag keeps the routes
+  (0 nets over the ratio after the route stage on r16's database), but no
+  release run has been made with it. The global-route stage's incremental
+  calls still lack ``-allow_congestion``.
 - The copies among far loads and their splits read up to 1.43 times their
   estimate once extracted on t27 (0.351 ns at ss), and on r17 the worst
   clock net read 0.440 ns at ss in the flow's own extraction before the

@@ -54,11 +54,17 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Slew and capacitance on the global-route estimate, timing on the Steiner
 # estimate, as in the global-route stage.
 #
-# On release run r16 the incremental router found no routes here after the
-# diode rounds (EST-0005): it starts afresh when any net has wires, and
-# before detailed routing only the antenna check leaves wires behind. Such
-# wires are removed first, and should the routes still be missing, the nets
-# are routed again in full.
+# Each call of global_route sets the router's permission to end with congestion
+# from its own flags, and the router holds no routes for the estimate while
+# its route is congested without that permission. The incremental calls
+# therefore repeat -allow_congestion of the first route: on release run
+# r16, whose first route here ended with congestion, the incremental start
+# without it left no routes for the estimate (EST-0005). The router also
+# starts afresh when a net has detailed wires, so any wires that the antenna
+# check leaves are removed first (none on r16 or r17). Should the routes
+# still be missing, the stage stops: routing the nets again would drop the
+# jumpers of the diode rounds (235 nets over the ratio on r16's database,
+# against 6 with the routes kept).
 set left_wires 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -67,11 +73,9 @@ foreach net [$block getNets] {
   }
 }
 puts "antenna: $left_wires nets with wires left by the repair, removed"
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 if {![grt::have_routes]} {
-  puts "antenna: no global routes after the repair, so the nets are routed again"
-  global_route -congestion_iterations 30 -allow_congestion
-  puts "antenna: [check_antennas] nets after routing again"
+  error "antenna: the router holds no global routes after the diode rounds"
 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
@@ -80,7 +84,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports_dir/congestion_antenna.rpt
 check_placement -verbose
 

@@ -69,6 +69,18 @@ as on r15 (0.407 to 0.596). The figures of the targets table below are
 r13's and stay release 1.1's; the rows that release 1.2 changes are those of
 this table.
 
+Open after release 1.2 (design review P16, run record r16, sections 5 and
+8): where the router holds no routes after the antenna stage's diode rounds,
+release 1.2's antenna stage routes the nets again in full, and on r16's
+database that left one net over the antenna ratio after the route stage,
+which sign-off would fail; r17 did not take that path. The cause is the
+incremental start without `-allow_congestion` after a congested first
+route. `main` after the tag repeats the flag in the antenna stage's
+incremental calls and stops where routes are still missing; on r16's
+database the route stage then ended with no net over the ratio. No release
+run has been made with that change, and the global-route stage's
+incremental calls still lack the flag.
+
 Release 1.1 stays buildable from its tag: `git checkout v1.1` and `make
 signoff` in a clean checkout rebuild it (run r14 did so from `d44b179`).
 
