@@ -556,7 +556,34 @@ hold +0.068647 ns, 102.069 mW, 12,546 excepted endpoints, 638,435 um2 of cells),
 so the record was not written again. The hand-off views of r17 pass ``make
 check-views`` (ss, tt and ff, both modes). Release 1.2 is tagged ``v1.2``
 on the commit that records this run; it differs from ``285f1db`` in records
-and documents only, so ``make signoff`` from the tag builds r17's layout.
+and documents only.
+
+The tag was then built again: ``make gds`` in a fresh clone of ``v1.2``
+with an empty build folder (23:11 to 00:41, the Makefile's thread counts,
+while the antenna tests of section 5 shared the machine). Every stage
+result equals r17's byte for byte (MD5 below), except the antenna
+database, whose bytes differ as between r13 and the v1.0 rebuild (run
+record r14, section 2): ``scripts/stage_content.tcl`` writes the same DEF
+and the same 555,379 global-route guides for both, and the stage's own
+figures are the same (507 nets over the ratio before repair, 6 after,
+setup +0.318 ns, hold +0.104 ns). The GDS carries its date; ``strmcmp``
+finds the two layouts identical (status 0).
+
+.. list-table:: MD5 of stage results, r17 and the rebuild of v1.2
+   :header-rows: 1
+
+   * - Result
+     - r17 and the rebuild
+   * - ``1_2_yosys.v``
+     - ``9925db511a720ed64e8065777f356f97``, same
+   * - ``2_floorplan.odb`` to ``6_2_grt.odb`` (eight results)
+     - same in each
+   * - ``6_3_antenna.odb``
+     - differ in bytes; DEF and guides the same
+   * - ``6_4_route.odb``, ``6_final.odb``
+     - ``7465fc5e49631c978918adea8299dcec``, same
+   * - ``6_final.gds``
+     - differ in bytes (date); same layout by ``strmcmp``
 
 8. Open
 =======

@@ -27,8 +27,9 @@ the run wrote the record). `signoff run --release` on r17's layout, against
 that record, also gives **SIGNOFF PASS** (30 checks, the record included;
 run record r16, section 7), and `make check-views` passes on its hand-off
 views. Release 1.2 is tagged `v1.2` on the commit that records that run,
-which differs from `285f1db` in records and documents only: `git checkout
-v1.2` and `make signoff` in a clean checkout build r17's layout.
+which differs from `285f1db` in records and documents only. `make gds` in
+a fresh clone of `v1.2` built r17's final database again, byte for byte
+(run record r16, section 7).
 
 The breakdown of release 1.1's tree (`scripts/clock_breakdown.tcl`, `make
 clock-breakdown`) showed 1,286 `clkbuf_16` with leaves of 6.5 registers,
