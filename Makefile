@@ -63,7 +63,7 @@ SETTINGS      := flow/scripts/settings.tcl flow/design.tcl design.json $(SDCS)
 
 .PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views check-views-faults flow \
         bench ci ci-reuse ci-signoff ci-flow ci-early ci-checks signoff own-checks \
-        bench-generators reset-xcheck cases clean power-sources scan-shift rc-figures clock-breakdown FORCE
+        bench-generators reset-xcheck spare-faults cases clean power-sources scan-shift rc-figures clock-breakdown FORCE
 
 all: gds views
 
@@ -118,7 +118,7 @@ $(RESULTS)/3_scan.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/scan
 $(RESULTS)/4_pdn.odb: $(RESULTS)/3_scan.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(RESULTS)_pdn.log
 
-$(RESULTS)/5_place.odb: $(RESULTS)/4_pdn.odb $(STAMPS)/place $(STAMPS)/scan_stitch
+$(RESULTS)/5_place.odb: $(RESULTS)/4_pdn.odb $(STAMPS)/place $(STAMPS)/scan_stitch $(STAMPS)/spares
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(RESULTS)_place.log
 
 $(RESULTS)/5_2_macro_buffers.odb: $(RESULTS)/5_place.odb $(STAMPS)/macro_buffers
@@ -204,6 +204,11 @@ bench:
 scan-shift: place
 	scripts/scan_shift.sh $(RESULTS)/5_place.odb
 
+# The spare check on a copy of the placed database with one island removed,
+# which must fail it
+spare-faults: place
+	scripts/spare_reach_fault.sh $(RESULTS)/5_place.odb
+
 # Requirement 4 and 5 figures on the final layout (not in CI)
 rc-figures: eco
 	tclsh scripts/rc_fit.tcl
@@ -240,6 +245,7 @@ ci-checks: place
 	tests/reset_xcheck.sh
 	$(OPENROAD) scripts/check_floorplan.tcl
 	scripts/scan_shift.sh $(RESULTS)/5_place.odb
+	DATABASE=$(RESULTS)/5_place.odb $(OPENROAD) scripts/spare_reach.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -256,6 +262,7 @@ own-checks: gds views power-sources
 	python3 scripts/cell_count.py $(RESULTS)/views/$(DESIGN).v --json build/final_cell_count.json
 	tests/reset_xcheck.sh $(RESULTS)/views/$(DESIGN).v
 	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/spare_reach.log
 	SPEF_SS=$(RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(RESULTS)/views/$(DESIGN)_ff.spef \
 	  $(OPENROAD) scripts/clock_figures.tcl
 	tests/bench_generators.sh

@@ -76,6 +76,39 @@ set sram_pin_buffer  sky130_fd_sc_hd__buf_4
 set sram_pin_reach   10.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands of spare cells for a later metal-only change (specification,
+# section 11.5), placed after global placement. Every island holds one cell
+# of each function of the mix, by function name; their inputs are tied low
+# through tie cells of the island, each driving at most spare_tie_fanout
+# inputs, and their outputs are left open.
+set spare_prefix      spare
+set spare_mix {
+  inv    sky130_fd_sc_hd__inv_2
+  nand2  sky130_fd_sc_hd__nand2_2
+  nor2   sky130_fd_sc_hd__nor2_2
+  aoi21  sky130_fd_sc_hd__a21oi_2
+  oai21  sky130_fd_sc_hd__o21ai_2
+  xor2   sky130_fd_sc_hd__xor2_2
+  mux2   sky130_fd_sc_hd__mux2_2
+  buf    sky130_fd_sc_hd__buf_4
+  flop   sky130_fd_sc_hd__sdfrtp_1
+}
+set spare_tie_fanout  12
+# Every logic cell lies within spare_reach (Manhattan, cell centres) of a
+# spare of each function. Islands stand on a diagonal lattice of this pitch,
+# whose points lie within one pitch of every point; the 25 um between pitch
+# and reach is left for the island's own size and the legalizer's moves.
+set spare_reach       150.0
+set spare_pitch       125.0
+# Cells of an island stand in rows of at most this width, and no island
+# stands nearer a macro than this halo.
+set spare_island_width 20.0
+set spare_macro_halo   8.0
+
+# ----------------------------------------------------------------------------
 # Stage guard bands
 # ----------------------------------------------------------------------------
 

@@ -6,6 +6,7 @@
 import argparse
 import json
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -16,6 +17,8 @@ DECLARATIONS = {
     "input", "output", "inout", "wire", "reg", "assign", "parameter",
     "localparam", "supply0", "supply1", "tri", "defparam", "genvar",
 }
+
+SPARES = None
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\"[^\"]*\"|\S")
 
@@ -166,7 +169,17 @@ def first_level(modules, top, found):
     return list(units)
 
 
+def spare_prefix():
+    """The design configuration's prefix of spare cells, or None."""
+    result = subprocess.run(["tclsh", "flow/scripts/design_value.tcl", "spare_prefix"],
+                            cwd=REPO, capture_output=True, text=True)
+    prefix = result.stdout.strip()
+    return prefix + "_" if result.returncode == 0 and prefix else None
+
+
 def unit_of(name, units):
+    if SPARES and name.startswith(SPARES):
+        return "(spares)"
     if "/" in name:
         return name.split("/", 1)[0]
     for unit in units:
@@ -197,9 +210,11 @@ def main():
     if not found:
         fail(f"{args.netlist}: {args.top} holds no cells")
 
+    global SPARES
+    SPARES = spare_prefix()
     units = first_level(modules, args.top, found)
     units_found = {unit_of(name, units) for name, master in found}
-    order = units + ["(top level)"]
+    order = units + ["(top level)", "(spares)"]
 
     rows = {unit: Counter() for unit in order}
     refused = defaultdict(list)
@@ -218,11 +233,13 @@ def main():
     total = Counter()
     for row in rows.values():
         total.update(row)
+    design = total.copy()
+    design.subtract(rows["(spares)"])
 
     # Report
     print(f"{'unit':<28} {'cells':>8} {'logic':>8} {'buffers':>8} {'ties':>6} {'other':>6} {'macros':>6} {'area (um2)':>12}")
-    for unit in order + ["total"]:
-        row = total if unit == "total" else rows[unit]
+    for unit in order + ["total", "without spares"]:
+        row = {"total": total, "without spares": design}.get(unit) or rows[unit]
         note = "  (not in the netlist)" if unit in units and unit not in units_found else ""
         print(f"{unit:<28} {row['cells']:>8} {row['logic']:>8} {row['buffer']:>8} {row['tie']:>6} {row['other']:>6} "
               f"{row['macros']:>6} {row['area']:>12.0f}{note}")
@@ -230,6 +247,7 @@ def main():
     if args.json:
         figures = {unit: {key: round(value, 1) for key, value in row.items()} for unit, row in rows.items()}
         figures["total"] = {key: round(value, 1) for key, value in total.items()}
+        figures["without spares"] = {key: round(value, 1) for key, value in design.items()}
         args.json.write_text(json.dumps(figures, indent=2) + "\n")
 
     if refused:

@@ -112,7 +112,7 @@ check utilization {
   odb::dbDatabase_destroy $floorplan_database
 
   # Placed, by origin
-  foreach part {netlist repair clock taps fillers} {
+  foreach part {netlist repair clock spares taps fillers} {
     set area($part) 0.0
   }
   foreach inst [$block getInsts] {
@@ -124,6 +124,8 @@ check utilization {
       set part fillers
     } elseif {$name eq $tap_cell || [$inst getSourceType] eq "DIST"} {
       set part taps
+    } elseif {[string match ${spare_prefix}_* [$inst getName]]} {
+      set part spares
     } elseif {[$inst getSourceType] eq "TIMING"} {
       set part repair
       foreach iterm [$inst getITerms] {
@@ -139,7 +141,7 @@ check utilization {
   set total $srams
   set parts {}
   # Filler cells hold no devices, so utilization leaves them out
-  foreach part {netlist repair clock taps fillers} {
+  foreach part {netlist repair clock spares taps fillers} {
     if {$part ne "fillers"} {
       set total [expr {$total + $area($part)}]
     }
@@ -587,9 +589,16 @@ check scan {
     lappend lengths $length
   }
 
+  # Spare flip-flops belong on no chain
   set off_chain {}
+  set spares 0
   foreach inst $flops {
-    if {![dict exists $on_chain [$inst getName]]} {
+    set spare [string match ${::spare_prefix}_* [$inst getName]]
+    incr spares $spare
+    if {$spare && [dict exists $on_chain [$inst getName]]} {
+      fault "spare flip-flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    }
+    if {!$spare && ![dict exists $on_chain [$inst getName]]} {
       lappend off_chain [$inst getName]
     }
   }
@@ -597,8 +606,8 @@ check scan {
     fault "[llength $off_chain] flip-flops on no chain ([join [lrange $off_chain 0 4] {, }] ...)"
   }
 
-  format "%d chains of %s flip-flops, %d of %d flip-flops on a chain, %d synchronizer first stages" \
-    [llength $lengths] [join $lengths /] [dict size $on_chain] [llength $flops] $first_stages
+  format "%d chains of %s flip-flops, %d of %d flip-flops on a chain, %d spare flip-flops, %d synchronizer first stages" \
+    [llength $lengths] [join $lengths /] [dict size $on_chain] [expr {[llength $flops] - $spares}] $spares $first_stages
 }
 
 if {$failed} {

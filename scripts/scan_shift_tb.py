@@ -97,6 +97,11 @@ class Configuration:
         self.control     = clock_ports + [port for port, active in self.resets] + \
             [self.scan_enable, self.test_port, self.scan_input, self.scan_output]
 
+        # Spare flops belong on no chain
+        result = subprocess.run(["tclsh", "flow/scripts/design_value.tcl", "spare_prefix"],
+                                cwd=REPO, capture_output=True, text=True)
+        self.spare_prefix = result.stdout.strip() + "_" if result.returncode == 0 and result.stdout.strip() else None
+
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -783,8 +788,10 @@ def main():
             results.append(f"{chain} PASS {clock} {len(flops)} {latency(edges)} {'inverting' if inverted else 'non-inverting'}")
         rows.append((clock if clock in config.periods else next(iter(config.periods)), latency(edges), inverted))
 
-    # Flops on no chain
-    unchained = [name for name in scan_flops if name not in owner]
+    # Flops on no chain, where only spares may stand
+    spares = [name for name in scan_flops if config.spare_prefix and name.startswith(config.spare_prefix)]
+    chained_spares = [name for name in spares if name in owner]
+    unchained = [name for name in scan_flops if name not in owner and name not in spares]
     stray = [name for name in unchained if name not in listed]
     missing = [name for name in listed if name not in netlist.instances]
     extra = sorted(set(report) - set(range(chains)))
@@ -792,6 +799,8 @@ def main():
     if unchained:
         unreported = f", {len(stray)} of them in no chain of the report" if stray else ""
         faults.append(f"{len(unchained)} scan flops are on no traced chain{unreported}, {unchained[0]} first")
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are on a chain, {chained_spares[0]} first")
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops without scan, {plain_flops[0]} first")
     if missing:
@@ -800,7 +809,8 @@ def main():
         faults.append(f"the report holds chains {extra} beyond the {chains} scan ports")
     results += [f"global FAIL {fault}" for fault in faults]
     if not faults:
-        results.append(f"global PASS {len(scan_flops)} scan flops, every one on a traced chain")
+        results.append(f"global PASS {len(scan_flops) - len(spares)} scan flops, every one on a traced chain, "
+                       f"and {len(spares)} spare flops on none")
 
     args.structure.write_text("\n".join(results) + "\n")
     write_testbench(args.testbench, netlist, config, source, rows)

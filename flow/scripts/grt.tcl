@@ -54,19 +54,25 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # The incremental route starts before each repair, so that the router
 # follows the nets that the repair creates. Started after it, with the
 # Steiner estimate, legalization crashed in the router's callback on r10.
-global_route -start_incremental
+# Every incremental call repeats -allow_congestion of the first route,
+# since each call resets the router's permission to hold a congested route
+# and it then holds none (the antenna stage of release run r16).
+global_route -start_incremental -allow_congestion
+if {![grt::have_routes]} {
+  error "grt: the router holds no global routes for the repair"
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports_dir/congestion_grt_repaired.rpt
 check_placement -verbose
 

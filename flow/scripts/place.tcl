@@ -50,6 +50,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# After repair, so that the islands also reach the buffers of long wires
+source [file join $scripts_dir spares.tcl]
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 
