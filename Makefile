@@ -262,7 +262,8 @@ own-checks: gds views power-sources
 	python3 scripts/cell_count.py $(RESULTS)/views/$(DESIGN).v --json build/final_cell_count.json
 	tests/reset_xcheck.sh $(RESULTS)/views/$(DESIGN).v
 	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/spare_reach.log
+	DATABASE=$(RESULTS)/6_final.odb SPARE_TABLE=$(RESULTS)/views/$(DESIGN)_spares.inc \
+	  $(OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/spare_reach.log
 	SPEF_SS=$(RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(RESULTS)/views/$(DESIGN)_ff.spef \
 	  $(OPENROAD) scripts/clock_figures.tcl
 	tests/bench_generators.sh

@@ -3,13 +3,15 @@
 # ============================================================================
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
-# with PICTURE_DB and PICTURE_PNG set, and PICTURE_CLOCK=1 for the clock nets alone.
+# with PICTURE_DB and PICTURE_PNG set, PICTURE_CLOCK=1 for the clock nets alone
+# and PICTURE_SPARES=1 to mark the spare cells.
 source flow/scripts/settings.tcl
 
 set database [setting PICTURE_DB  [file join $results_dir 6_final.odb]]
 set picture  [setting PICTURE_PNG doc/layout.png]
 set clock    [setting PICTURE_CLOCK 0]
 set width    [setting PICTURE_WIDTH 600]
+set spares   [setting PICTURE_SPARES 0]
 
 read_db $database
 
@@ -26,6 +28,11 @@ gui::set_display_controls "Layers/via4" visible false
 if {$clock} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Clock" visible true
+}
+
+# Spare cells in the first highlight colour
+if {$spares} {
+  select -type Inst -name ${spare_prefix}_* -highlight 0
 }
 
 set die [[ord::get_db_block] getDieArea]
