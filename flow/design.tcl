@@ -99,10 +99,10 @@ set spare_mix {
 set spare_tie_fanout  12
 # Every logic cell lies within spare_reach (Manhattan, cell centres) of a
 # spare of each function. Islands stand on a diagonal lattice of this pitch,
-# whose points lie within one pitch of every point; the 25 um between pitch
+# whose points lie within one pitch of every point; the 30 um between pitch
 # and reach is left for the island's own size and the legalizer's moves.
 set spare_reach       150.0
-set spare_pitch       125.0
+set spare_pitch       120.0
 # Cells of an island stand in rows of at most this width, and no island
 # stands nearer a macro than this halo.
 set spare_island_width 20.0

@@ -160,19 +160,20 @@ foreach inst [$block getInsts] {
 }
 set logic_count [expr {[llength $logic_cells] / 2}]
 
-# The channels under soft blockages hold no cell at global placement, but
-# repair puts buffers there in every later stage, so their area is covered
-# as if full of cells, at points 10 um apart.
-set channels 0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  for {set x [expr {[um [$box xMin]] + 5.0}]} {$x < [um [$box xMax]]} {set x [expr {$x + 10.0}]} {
-    for {set y [expr {[um [$box yMin]] + 5.0}]} {$y < [um [$box yMax]]} {set y [expr {$y + 10.0}]} {
-      lappend logic_cells $x $y
-    }
+# Later stages put cells where none stood at global placement: SRAM pin
+# buffers beside the SRAM edges, repair buffers in the channels and the
+# margins. The rows are therefore covered whole, as if full of cells, at
+# points 5 um apart on every second row.
+set row_points 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [um [$box yMin]]
+  if {round(($y - [um [$core yMin]]) / $row_height) % 2} continue
+  set y [expr {$y + $row_height / 2.0}]
+  for {set x [expr {[um [$box xMin]] + 2.5}]} {$x < [um [$box xMax]]} {set x [expr {$x + 5.0}]} {
+    lappend logic_cells $x $y
+    incr row_points
   }
-  incr channels
 }
 
 # ----------------------------------------------------------------------------
@@ -257,9 +258,9 @@ set planned 0.0
 foreach {x y} $logic_cells {
   set planned [expr {max($planned, [nearest_island $x $y])}]
 }
-puts [format "spares: %d islands, %d on the lattice of %.0f um and %d added, %d logic cells and %d channels within %.1f um of an island centre" \
+puts [format "spares: %d islands, %d on the lattice of %.0f um and %d added, %d logic cells and %d row points within %.1f um of an island centre" \
   [llength $islands] $lattice_islands $pitch [expr {[llength $islands] - $lattice_islands}] \
-  $logic_count $channels $planned]
+  $logic_count $row_points $planned]
 if {$planned > $pitch} {
   error "spares: a logic cell lies $planned um from every island"
 }
