@@ -366,11 +366,28 @@ and the run or test that covers it.
        did not take that path. On ``main`` after the tag, both incremental
        calls of the antenna stage repeat ``-allow_congestion`` and the stage
        stops if routes are still missing: on r16's database it then left 6
-       nets to the route stage and the route stage 0. Open until a release
-       run takes it; the global-route stage's incremental calls still lack
-       the flag.
+       nets to the route stage and the route stage 0. Release 1.3 takes
+       that stage, and its global-route stage repeats the flag on both
+       incremental calls and stops where routes are missing. The flag
+       doubled the global-route stage's time with the same repair (run
+       record r18, section 3).
      - r16's global-route database, run again in sessions of their own
        (run record r16, section 5); run r17; the antenna and route stages
        after the tag on r16's database, and the antenna stage with the old
-       incremental start
+       incremental start; trials t29 and t30 and run r19
+   * - P17
+     - Spare islands made over the placed cells alone left the channels
+       between the SRAMs without one, since global placement leaves the
+       channels empty. The first repair then put 25 buffers there, up to
+       276 um from a spare against a reach of 150 um (trial t29). With the
+       channels covered (trial t30), the SRAM pin buffers of the stage
+       after placement and a repair buffer in the south margin still ended
+       up to 219 um from a spare on the final layout.
+     - moderate
+     - The islands are made after the first repair and cover every row of
+       the core, on a lattice of 120 um. A cell that repair has put over an
+       SRAM counts at the edge of the SRAM's halo (section 11.5).
+     - ``scripts/spare_reach.tcl`` on the placed and the final database
+       (``make ci``, ``make signoff``); trials t29 and t30, run r19 (run
+       record r18, section 2)
 

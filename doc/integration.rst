@@ -495,3 +495,66 @@ rising edge of ``car_valid`` and exited with status 1. It also stopped with
 status 1 on a views folder without the ss model, on a model with the table
 value ``2.x43930``, on a netlist figure ``3.6x``, and when the netlist
 figures were missing.
+
+13. Spare cells
+===============
+
+The block carries 172 islands of spare cells for a metal-only change
+(specification section 11.5). Every island holds one cell of each function
+below, named ``spare_NNN_FUNCTION`` with the island number ``NNN`` (001 to
+172, west to east, then south to north), and two tie cells,
+``spare_NNN_tie1`` and ``spare_NNN_tie2``, whose LO outputs drive the tie
+nets ``spare_NNN_lo1`` and ``spare_NNN_lo2``. Every spare input is tied low
+on one of them, and every spare output is left open.
+
+.. list-table:: Cells of an island
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Inputs tied low
+   * - ``spare_NNN_inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - A
+   * - ``spare_NNN_nand2``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - A, B
+   * - ``spare_NNN_nor2``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - A, B
+   * - ``spare_NNN_aoi21``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - A1, A2, B1
+   * - ``spare_NNN_oai21``
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - A1, A2, B1
+   * - ``spare_NNN_xor2``
+     - ``sky130_fd_sc_hd__xor2_2``
+     - A, B
+   * - ``spare_NNN_mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - A0, A1, S
+   * - ``spare_NNN_buf``
+     - ``sky130_fd_sc_hd__buf_4``
+     - A
+   * - ``spare_NNN_flop``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - CLK, D, SCD, SCE, RESET_B
+
+The combinational spares, the tie cells and the tie nets are dont_touch in
+the final database. The spare flip-flop is not, and is held in reset with
+its clock tied low, so it is on no clock tree and no scan chain and its
+output stays at 0. The spares switch never, and sign-off's power and
+timing count only their leakage and their tied pins. A change uses a
+spare by taking its input pins off the tie net and wiring them, and its
+output, on met1 to met4. A flip-flop used by a change needs its clock from
+a leaf net of the ``clk`` tree near it, its reset from the synchronized
+reset, and, to stay on a chain, the place of one link between two
+neighbouring flip-flops of the chain that it joins. Every standard cell
+with a signal input lies within 150 um (Manhattan, cell centres) of a spare
+of each function.
+
+The table below gives each island's centre on the final layout of the
+release run and its region of the floorplan.
+
+.. include:: integration_spares.inc
