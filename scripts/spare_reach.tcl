@@ -289,7 +289,32 @@ check tie-off {
     fault "no spare input is tied"
   }
 
-  format "%d spare inputs on ties of their own island, largest tie fanout %d of %d" $tied $largest $spare_tie_fanout
+  # Supply pins on the rails, since dont_touch cells are passed over by
+  # global_connect
+  set supplied 0
+  foreach island $islands {
+    set members $ties($island)
+    foreach function $functions {
+      if {[info exists spares($island,$function)]} {
+        lappend members {*}$spares($island,$function)
+      }
+    }
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+          fault "[$inst getName]/[[$iterm getMTerm] getName] is on no $kind net"
+          continue
+        }
+        incr supplied
+      }
+    }
+  }
+
+  format "%d spare inputs on ties of their own island, largest tie fanout %d of %d, %d supply pins on the rails" \
+    $tied $largest $spare_tie_fanout $supplied
 }
 
 # ----------------------------------------------------------------------------

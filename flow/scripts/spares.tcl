@@ -285,6 +285,7 @@ proc spare_cell {name master x y} {
 }
 
 set number 0
+set held {}
 set spares_made 0
 set ties_made   0
 foreach point $islands {
@@ -330,8 +331,7 @@ foreach point $islands {
     foreach iterm [lrange $tied [expr {($tie - 1) * $spare_tie_fanout}] [expr {$tie * $spare_tie_fanout - 1}]] {
       $iterm connect $net
     }
-    $net setDoNotTouch 1
-    $inst setDoNotTouch 1
+    lappend held $net $inst
     incr ties_made
   }
 
@@ -346,9 +346,16 @@ foreach point $islands {
       }
     }
     if {!$clocked} {
-      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
+}
+
+# global_connect passes over dont_touch cells, so the supply pins are
+# joined before the spares are held (trial t30 left them open).
+global_connect
+foreach object $held {
+  $object setDoNotTouch 1
 }
 
 puts [format "spares: %d spare cells and %d tie cells in %d islands" $spares_made $ties_made [llength $islands]]
