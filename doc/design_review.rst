@@ -388,6 +388,15 @@ and the run or test that covers it.
        the core, on a lattice of 120 um. A cell that repair has put over an
        SRAM counts at the edge of the SRAM's halo (section 11.5).
      - ``scripts/spare_reach.tcl`` on the placed and the final database
-       (``make ci``, ``make signoff``); trials t29 and t30, run r19 (run
+       (``make ci``, ``make signoff``); trials t29 and t30, run r20 (run
        record r18, section 2)
+   * - P18
+     - ``global_connect`` passes over dont_touch cells, so the supply pins
+       of the combinational spares and the tie cells stayed open, and
+       sign-off's grid check failed on 4,920 pins on trial t30.
+     - serious
+     - The spare stage joins the supply pins before it sets dont_touch
+       (section 11.5).
+     - the spare check's supply-pin rule, seen to fail on the earlier
+       stage's output; run r20 (run record r18, section 2)
 

@@ -19,7 +19,8 @@ floorplan: t29, with the islands made over the placed cells only, and t30,
 with the channels covered as well (section 2). Run r18, the first release
 run, was stopped by hand in detailed route, since its layout was t30's and
 would have failed the spare check. Run r19, with the islands covering every
-row, is the release run (section 4).
+row, was stopped by hand in placement once sign-off on t30 had found the
+spares' supply pins open. Run r20 is the release run (section 4).
 
 2. Trials at placement
 ======================
@@ -90,6 +91,25 @@ the lattice, 20 added), every row point lay within 120 um of an island
 centre, including the eight positions above (35 to 78 um), and every
 logic cell lay within 125.3 um of a spare of each function after
 legalization.
+
+Run r19, from commit ``660e1a8`` with the islands over every row, was
+started at 04:43. Sign-off on t30's layout, run meanwhile with an output
+folder of its own, then failed the grid check:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed
+           fail pins: 4920 supply pins are on no net of their kind (global_connect ties
+           cells that were added late): spare_006_nor2/VGND, spare_006_nor2/VNB, ...
+
+The 4,920 pins are those of the 1,230 dont_touch cells, the eight
+combinational spares and two tie cells of each island: ``global_connect``
+passes over dont_touch cells, and the spare flip-flops, which are not
+dont_touch, were joined. r19 was stopped at 04:52 in placement. The stage
+now joins the supply pins before it sets dont_touch, and the spare check
+fails on an open spare supply pin (it failed on the stage's earlier output
+with 7,568 open pins and passed on the new output with 7,568 pins on the
+rails). Run r20 was started from commit ``74d7402`` at 04:52.
 
 The own checks were each seen to fail on a bad input. ``make
 spare-faults`` (``scripts/spare_reach_fault.sh``) removed island 1 from a
