@@ -39,6 +39,18 @@ SPEF views). Its block power on the workload at tt is 102.07 mW. The
 other figures of these notes, the insertion-delay table of section 5 and
 the power table included, are r13's and were not measured again on r17.
 
+Release 1.3 (run r20) adds the spare islands of section 13 and keeps the
+outline, the pins, the grid, the constraints and the clock tree's form.
+Its views were written by the same ``make views`` and pass ``make
+check-views`` at ss, tt and ff, with differences of at most 4, 5 and 3 ps
+over 1,552 port figures a corner. On r20 the register
+clock pins of ``clk`` arrive at 3.372 ns on average at ss and 1.266 ns at
+ff, with a skew of 0.570 ns and 0.213 ns, the SRAM clock pins 0.002 ns
+earlier (ss) and 0.011 ns later (ff) than the registers on average, and the
+``ring_clk`` registers at 1.086 ns (ss) and 0.421 ns (ff), with a skew of
+0.078 ns and 0.038 ns. Its block power on the workload at tt is
+102.01 mW, and the static drop 0.27% on vccd1 and 0.26% on vssd1.
+
 2. Views
 ========
 
@@ -499,10 +511,10 @@ figures were missing.
 13. Spare cells
 ===============
 
-The block carries 172 islands of spare cells for a metal-only change
+The block carries 174 islands of spare cells for a metal-only change
 (specification section 11.5). Every island holds one cell of each function
 below, named ``spare_NNN_FUNCTION`` with the island number ``NNN`` (001 to
-172, west to east, then south to north), and two tie cells,
+174, west to east, then south to north), and two tie cells,
 ``spare_NNN_tie1`` and ``spare_NNN_tie2``, whose LO outputs drive the tie
 nets ``spare_NNN_lo1`` and ``spare_NNN_lo2``. Every spare input is tied low
 on one of them, and every spare output is left open.

@@ -175,6 +175,51 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 638,435 signed
+   * - t29
+     - before c4e387b
+     - trial of the spare islands over the placed cells, from release 1.2's floorplan; spare check failed at placement (channels), stopped in the antenna stage
+     - +0.284 global route
+     - 0
+     - +0.100 global route
+     - 0
+     - not routed
+     - not measured
+   * - t30
+     - c4e387b
+     - trial with the channels covered, to GDS; spare check failed on the final layout (SRAM pin buffers), sign-off failed grid and ir (open spare supply pins)
+     - +0.218 extracted
+     - 0
+     - +0.082 extracted
+     - 0
+     - 0 (sign-off)
+     - 652,028 signed
+   * - r18
+     - 63e7c76
+     - first release run of 1.3, clean build from a fresh clone; stopped by hand in detailed route (t30's layout)
+     - +0.286 global route
+     - 0
+     - +0.100 global route
+     - 0
+     - not routed
+     - not measured
+   * - r19
+     - 660e1a8
+     - second release run of 1.3; stopped by hand in placement (open spare supply pins)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - r20
+     - 74d7402
+     - release run of 1.3, clean build from a fresh clone, sign-off (SIGNOFF PASS), then ``signoff run --release`` (SIGNOFF PASS, 30 checks)
+     - +0.312 extracted
+     - 0
+     - +0.024 extracted
+     - 0
+     - 0 (sign-off)
+     - 657,304 signed
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
@@ -182,9 +227,12 @@ two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
 views in ``r13_views.rst``; r14, the release run of 1.1, in
 ``r14_release.rst``; r15, the release run of 1.2's first clock tree, which
 failed sign-off, in ``r15_clock_power.rst``; r16 and r17, the release runs
-of its second clock tree, in ``r16_release.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
-``reports/r13_stages.txt``, worst paths of r11 and r13 by mode and corner
-in ``reports/r11_worst_paths.txt`` and ``reports/r13_worst_paths.txt``). r10's
+of its second clock tree, in ``r16_release.rst``; the trials t29 and t30
+and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+``reports/r13_stages.txt`` and ``reports/r20_stages.txt``, worst paths by
+mode and corner in ``reports/r11_worst_paths.txt``,
+``reports/r13_worst_paths.txt``, ``reports/r17_worst_paths.txt`` and
+``reports/r20_worst_paths.txt``). r10's
 figures are of its ECO stage's extraction of the routed database.
 
 The RC study on r08's databases (``r08_rc_study.rst``) ran no stage of the

@@ -114,7 +114,13 @@ rails). Run r20 was started from commit ``74d7402`` at 04:52.
 The own checks were each seen to fail on a bad input. ``make
 spare-faults`` (``scripts/spare_reach_fault.sh``) removed island 1 from a
 copy of t30's placed database, and the check failed there with 49 cells up
-to 245.9 um from a spare flip-flop, against none on the original. On a copy
+to 245.9 um from a spare flip-flop, against none on the original. On r20's
+placed database island 1, in the south-west corner of the core, covers no
+cell once the islands cover every row, and the check passed without it,
+so the fault script failed. Its default is now the island nearest the
+core's centre (island 88 on r20), and without it the check failed with 834
+to 887 cells beyond reach for each function, against none on the
+original. On a copy
 of t29's placed database with one chained flip-flop renamed
 ``spare_999_flop``, the floorplan check failed with "spare flip-flop
 spare_999_flop is on chain 4", and the scan shift simulation failed with
@@ -172,3 +178,234 @@ incremental updates were slower:
 Neither first route of t29 or t30 ended congested (no overflow on any
 layer), so the flag changed no route here. It guards the case of run r16,
 where a congested first route left the incremental repair without routes.
+
+4. Release run r20
+==================
+
+Run r20 is the release run of release 1.3. A fresh clone of commit
+``74d7402`` was made, with an empty build folder and the locked limits and
+testbench beside it, and ``make signoff SIGNOFF_FLAGS=--record`` was started
+once in it at 04:52 and not touched until it ended at 07:44. It ran with the
+Makefile's thread counts (4 for every stage, 8 for detailed route and ECO,
+8 jobs for the sign-off command). Trial t30's sign-off (section 2) shared
+the machine during the first half hour. The clock breakdown ran at its end
+(``make clock-breakdown``, ``reports/r20_clock_breakdown.txt``).
+
+The placement stage made 174 islands, 152 on the lattice and 22 added, two
+more than the same stage on t30's placed database, since here it runs
+before detailed placement. The antenna stage, with ``-allow_congestion`` on
+both incremental calls, kept its routes and left 8 nets over the ratio
+on the global route. The route stage found 39 on the routed wires, and its
+first diode round (42 diodes) took them all. The ECO stage's extraction found
+nothing to repair, and its SRAM output round took one output of the first
+stage's second pulse table (``dout1[1]``) under its limit. The stage
+excerpts are in ``reports/r20_stages.txt``:
+
+.. code-block:: text
+
+   spares: 174 islands, 152 on the lattice of 120 um and 22 added, 75890 logic cells
+     and 92366 row points within 120.0 um of an island centre
+   spares: 1566 spare cells and 348 tie cells in 174 islands
+   place setup ss  wns 0.788 band 0.70
+   cts setup ss  wns 0.429 tns 0.000 band 0.35
+   grt setup ss  wns 0.334 tns 0.000 band 0.25
+   antenna: 8 nets after repair
+   route drc 0
+   route antennas 0
+   route setup ss  wns 0.338 tns 0.000
+   route hold  ff  wns 0.101 tns 0.000
+
+The own checks passed on the final layout, the spare check among them:
+
+.. code-block:: text
+
+   SPARES count: PASS 174 islands (numbers 1 to 174), 1566 spares (inv 174, nand2 174, ...), 348 ties
+   SPARES tie-off: PASS 3828 spare inputs on ties of their own island, largest tie fanout 12 of 12,
+     7656 supply pins on the rails
+   SPARES reach: PASS 78209 logic cells measured, largest distance 127.4 um (flop) of 150.0 um
+   SPARES regions: west 16, east 38, street 56, channel 28, south 18, north 18
+   SPARES area: 18723.0 um2 (spares 17416.7, ties 1306.3)
+   scan_shift (6_final): PASS, 9 chains, 6262 flops
+   CHECK scan: PASS 9 chains of 759/759/759/759/759/759/759/758/191 flip-flops,
+     6262 of 6262 flip-flops on a chain, 174 spare flip-flops, 6 synchronizer first stages
+   reset_xcheck (netlist:percale_cfr.v): PASS
+
+The sign-off verdict is **PASS**: 29 checks passed, and frozen, rebuilt,
+levels, faults and record had nothing to judge (the record was written by
+this run: 17 figures to ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    6 of 6 items passed, 43 s
+   PASS  bench        16 of 16 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  crossings    8 of 8 items passed, 170 s
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  grid         7 of 7 items passed, 270 s
+   PASS  placement    4 of 4 items passed, 334 s
+   PASS  antenna      1 of 1 items passed, 368 s
+   PASS  parasitics   3 of 3 items passed, 371 s
+   PASS  electrical   19 of 19 items passed, 372 s
+   PASS  slack        45 of 45 items passed, 373 s
+   PASS  corners      12 of 12 items passed, 375 s
+   PASS  power        4 of 4 items passed, 481 s
+   PASS  gatesim      24 of 24 items passed, 488 s
+   PASS  clocks       16 of 16 items passed, 533 s
+   PASS  constrained  19 of 19 items passed, 534 s
+   PASS  exceptions   3 of 3 items passed, 537 s
+   PASS  sdc          23 of 23 items passed, 538 s
+   PASS  macros       11 of 11 items passed, 550 s
+   PASS  routing      6 of 6 items passed, 605 s
+   PASS  rtl          6 of 6 items passed, 623 s
+   PASS  mutants      2 of 2 items passed, 646 s
+   PASS  ir           2 of 2 items passed, 658 s
+   PASS  lvs          11 of 11 items passed, 1250 s
+   PASS  drc          3 of 3 items passed, 2214 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS percale_cfr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst paths by mode and corner are in ``reports/r20_worst_paths.txt``.
+Setup at ss is set by the same path as on r17, in the first stage's
+magnitude unit (+0.312 ns against +0.269 ns). The worst hold at ff is now
+the scan input of chain 3 into its first flip-flop, at +0.024 ns (r17's
+worst, +0.069 ns, was inside the first stage), in both modes.
+
+5. The plan against the run
+===========================
+
+The table gives the figures that the specification (section 11.5) plans
+for the islands against r20's, with release 1.2's run r17 for the rest.
+
+.. list-table:: Release 1.3 against its plan and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Plan or target
+     - r20
+     - r17 (release 1.2)
+   * - Islands, spares, tie cells
+     - one of each of 9 functions an island, 2 tie cells
+     - 174, 1,566, 348
+     - none
+   * - Reach, largest (95th percentile)
+     - 150 um, 120 um to an island centre on the placed database
+     - 127.4 um for the flip-flop (116.0 to 116.2 um); every function 122.6 to 127.4 um
+     - none
+   * - Logic cells without spares (signed netlist)
+     - reported apart
+     - 64,688, with 1,392 spare logic cells, 174 spare buffers and 348 ties apart
+     - 64,680
+   * - Cell area
+     - reported
+     - 657,304 um2, 18,723 of it spares and ties
+     - 638,435 um2
+   * - Utilization after placement
+     - reported
+     - 51.11%
+     - 50.65%
+   * - Leakage at tt, spares and ties
+     - reported
+     - 0.008 uW of 75.14 uW
+     - none
+   * - Clock group, block power (tt, workload)
+     - at most 12.0 mW, 103.0 mW
+     - 11.35 mW, 102.01 mW
+     - 11.43 mW, 102.07 mW
+   * - Clock buffers in the trees, clock wire
+     - reported
+     - 285 ``clkbuf_16``, 473 ``clkbuf_8``, 153 ``clkbuf_4``; 132,574 um
+     - 288, 474, 161; 132,847 um
+   * - Skew of ``clk`` at ss / ff, extracted
+     - 0.50 / 0.25 ns
+     - 0.570 (missed) / 0.213 ns
+     - 0.545 (missed) / 0.201 ns
+   * - Mean insertion delay of ``clk`` at ss / ff
+     - reported
+     - 3.372 / 1.266 ns
+     - 3.372 / 1.266 ns
+   * - Setup at ss, hold at ff
+     - slack >= 0
+     - +0.312 ns, +0.024 ns
+     - +0.269 ns, +0.069 ns
+   * - Global-route usage, overflow
+     - reported
+     - 24.71%, none
+     - 24.61%, none
+   * - Hold buffers (tree, global route, antenna)
+     - reported
+     - 110, 0, 1
+     - 102, 0, 3
+   * - Static IR drop, vccd1 / vssd1
+     - within 3%
+     - 0.27% / 0.26%
+     - 0.27%
+   * - Scan chains
+     - spares on none
+     - 759 (7), 758, 191 flip-flops; 174 spare flip-flops on none
+     - the same lengths
+
+The spares cost 2.9% of the cell area and 0.46 points of utilization, and
+their leakage is too small to show in the block's power, since they never
+switch. The clock tree, the scan chains and the global route hardly
+moved, and the block's power is 0.06 mW under r17's.
+
+6. The release bars
+===================
+
+``signoff run --release`` ran on r20's layout in the same checkout, with an
+output folder of its own and 12 jobs (07:53 to 08:33), while ``make
+check-views`` ran on r20's views. The checkout's pending list was the
+release commit's, whose ``clock_skew`` row still quoted r17's figure; the
+row's text was brought to r20's figure afterwards, in records only. The
+release bars allow no open item, and every check passed, the record
+included:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 663 s
+   PASS  lvs          11 of 11 items passed, 1285 s
+   PASS  drc          3 of 3 items passed, 2379 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS percale_cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The hand-off views of r20 pass ``make check-views`` at ss, tt and ff, in
+both modes, with the largest difference between model and netlist of 4, 5
+and 3 ps over 1,552 port figures a corner. Release 1.3 is tagged ``v1.3``
+on the commit that records this run. It differs from ``74d7402`` in
+records, documents, the layout picture script and the spare fault test's
+default island, and not in the flow.
+
+7. Open
+=======
+
+- The skew target of ``clk`` at ss (0.50 ns, specification section 11.3)
+  was missed again (0.570 ns; 0.213 ns at ff meets 0.25 ns), and the
+  ``clock_skew`` row stays on the pending list with r20's figure. The tree
+  stage read 0.530 ns, and extraction added the rest. No new attempt was
+  made in this release.
+- The RC correlation row is unchanged.
+- The spare count is 2.4% of the logic cells, over the usual 1%, because
+  the reach holds over every row (specification section 11.5). A smaller
+  provision that covers only the cells of global placement was tried on
+  t29 and t30 and missed the reach on cells that later stages add.
+- The worst hold at ff fell from +0.069 ns to +0.024 ns (the scan input of
+  chain 3 into its first flip-flop).
+- The global-route stage takes twice as long with ``-allow_congestion`` on
+  its incremental calls (section 3). Its cause inside the router was not
+  looked into.
+- No metal-only change has been made on this base yet, so the tie-off and
+  the islands have not been used by a patch. The spare check's tie-off rule
+  will fail on a patched layout by design, since a used spare leaves its
+  tie net.
+- ``make spare-faults`` is not part of ``make ci``; it was run on t30's
+  and r20's placed databases (section 2).
+- ``make gds`` from the tag of release 1.3 has not been run again.

@@ -3,16 +3,16 @@ percale_cfr,bench_cycles_per_output,4
 percale_cfr,bench_latency_cycles,1161
 percale_cfr,bench_latency_spread_cycles,0
 percale_cfr,bench_peak_to_pulse_cycles,24
-percale_cfr,cell_area_um2,638435
+percale_cfr,cell_area_um2,657304
 percale_cfr,core_area_um2,4.06752e+06
 percale_cfr,die_area_um2,4.15891e+06
-percale_cfr,excepted_endpoints,12546
+percale_cfr,excepted_endpoints,12528
 percale_cfr,exceptions,16
-percale_cfr,hold_slack_ns,0.068647
+percale_cfr,hold_slack_ns,0.024308
 percale_cfr,max_delays_ns,12
 percale_cfr,period_ns,12
-percale_cfr,power_mw,102.069
-percale_cfr,setup_slack_ns,0.269488
+percale_cfr,power_mw,102.01
+percale_cfr,setup_slack_ns,0.31213
 percale_cfr,synth_cells,64145
-percale_cfr,timed_endpoints,37718
-percale_cfr,wire_length_um,2.85328e+06
+percale_cfr,timed_endpoints,37709
+percale_cfr,wire_length_um,2.86504e+06

@@ -4,7 +4,7 @@
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
 # with PICTURE_DB and PICTURE_PNG set, PICTURE_CLOCK=1 for the clock nets alone
-# and PICTURE_SPARES=1 to mark the spare cells.
+# and PICTURE_SPARES=1 for the spare cells over the placement.
 source flow/scripts/settings.tcl
 
 set database [setting PICTURE_DB  [file join $results_dir 6_final.odb]]
@@ -30,8 +30,10 @@ if {$clock} {
   gui::set_display_controls "Nets/Clock" visible true
 }
 
-# Spare cells in the first highlight colour
+# Spare cells in the first highlight colour, with the wiring hidden so
+# that the islands show
 if {$spares} {
+  gui::set_display_controls "Nets/*" visible false
   select -type Inst -name ${spare_prefix}_* -highlight 0
 }
 

@@ -5,21 +5,22 @@
 #
 # Usage: scripts/spare_reach_fault.sh DATABASE [ISLAND]
 #
-# Removes every instance of one island (1 unless given) from a copy of
+# Removes every instance of one island (the one nearest the core's centre
+# unless given) from a copy of
 # DATABASE and runs scripts/spare_reach.tcl on the original and on the copy.
 # The script exits 0 only if the check fails on the copy and counts more
 # logic cells beyond reach there than on the original.
 set -uo pipefail
 
 database=${1:-${DATABASE:-}}
-island=${2:-1}
+island=${2:-centre}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 if [[ -z $database || ! -r $database ]]; then
   echo "spare_reach_fault: FAIL, no database to read ('$database')"
   exit 1
 fi
-if [[ ! $island =~ ^[0-9]+$ ]]; then
+if [[ ! $island =~ ^([0-9]+|centre)$ ]]; then
   echo "spare_reach_fault: FAIL, island '$island' is no number"
   exit 1
 fi
@@ -41,17 +42,38 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set prefix ${spare_prefix}_
 
+# By default the island nearest the core's centre, whose cells no other
+# island reaches; an island in a corner of the core may cover no cell.
+set island $::env(ISLAND)
+if {$island eq "centre"} {
+  set core [$block getCoreArea]
+  set cx [expr {([$core xMin] + [$core xMax]) / 2}]
+  set cy [expr {([$core yMin] + [$core yMax]) / 2}]
+  set nearest inf
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "$prefix*" $name] ||
+        ![regexp {^([0-9]+)_} [string range $name [string length $prefix] end] -> digits]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set island [scan $digits %d]
+    }
+  }
+}
+
 set removed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match "$prefix*" $name] &&
       [regexp {^([0-9]+)_} [string range $name [string length $prefix] end] -> digits] &&
-      [scan $digits %d] == $::env(ISLAND)} {
+      [scan $digits %d] == $island} {
     lappend removed $inst
   }
 }
 if {![llength $removed]} {
-  puts "REMOVED none: no instance of island $::env(ISLAND)"
+  puts "REMOVED none: no instance of island $island"
   exit 1
 }
 
@@ -89,7 +111,7 @@ foreach net $nets {
 }
 write_db $::env(TARGET_DB)
 puts [format "REMOVED %d instances and %d nets of island %d, centre %.2f %.2f um" \
-  [llength $removed] $freed $::env(ISLAND) [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  [llength $removed] $freed $island [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 EOF
 
 copy=$scratch/without_island_$island.odb

@@ -10,9 +10,80 @@ SRAMs, and is configured over a 25 MHz register ring.
 
 ![Routed block: seven SRAMs in two rows, signal wiring on met1 to met4 in the street between them](doc/layout.png)
 
-The picture is the routed layout of run r17, the release run of 1.2 (met1
+The picture is the routed layout of run r20, the release run of 1.3 (met1
 to met4 and the SRAMs; the met5 grid is hidden), made by
-`scripts/layout_picture.tcl`.
+`scripts/layout_picture.tcl`. The spare islands of the same layout are
+marked in `runs/reports/r20_spares.png`.
+
+## Release 1.3
+
+Release 1.3 designs spare cells into the layout, so that a functional
+change found after the masks are made can be built in metal alone
+(specification section 11.5, run record `runs/r18_spares.rst`). The
+placement stage (`flow/scripts/spares.tcl`) makes 174 islands after global
+placement, scan stitching and the first repair. Each island holds one
+`inv_2`, `nand2_2`, `nor2_2`, `a21oi_2`, `o21ai_2`, `xor2_2`, `mux2_2`,
+`buf_4` and `sdfrtp_1`, with every input tied low through the island's two
+`conb_1` cells and every output open. The islands stand on a diagonal
+lattice of 120 um that covers every row of the core, so that the cells that
+later stages add are within reach too. The combinational spares and the
+tie cells are dont_touch. The spare flip-flops are not, since a dont_touch
+flip-flop stops the tree builder, and are held in reset with their clock
+tied low, which keeps them off the tree and off every scan chain. The
+integration notes (section 13) list every island. `scripts/spare_reach.tcl`
+checks the islands on the placed database in CI and on the final one in
+`make signoff`. The global-route stage's incremental calls now repeat
+`-allow_congestion`, as the antenna stage's do (design review P16), which
+doubled the stage's time with the same repair.
+
+Its release run is r20: one `make signoff SIGNOFF_FLAGS=--record` from a
+fresh clone of commit `74d7402`, with an empty build folder and the locked
+limits and testbench beside it, started once at 04:52 and not touched until
+it ended at 07:44. Its sign-off verdict is **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge, as the run wrote the record).
+`signoff run --release` on r20's layout, against that record, also gives
+**SIGNOFF PASS** (30 checks, the record included; run record r18, section
+6), and `make check-views` passes on its hand-off views. Release 1.3 is
+tagged `v1.3` on the commit that records that run, which differs from
+`74d7402` in records, documents and two of the project's own scripts (the
+layout picture and the spare fault test), not in the flow. Two earlier release runs of this release were stopped by hand
+(r18 and r19, run record r18, section 2). The RTL, the testbench and the
+limits are release 1.2's.
+
+| Target of release 1.3 | Required | r20 (commit `74d7402`) | Release 1.2 (r17) |
+|---|---|---|---|
+| Sign-off against the locked limits and testbench | SIGNOFF PASS | PASS | PASS |
+| Reach of the spares (Manhattan, cell centres) | every logic cell within 150 um of each function | largest 127.4 um (flip-flop), 95th percentile 116.0 to 116.2 um, 78,209 cells | no spares |
+| Spare count | as the specification gives it (section 11.5) | 174 islands, 1,566 spares (174 of each function) and 348 tie cells, 2.4% of the 64,688 logic cells | none |
+| Islands by region | reported | street 56, east 38, channels 28, west 16, south 18, north 18 | none |
+| Setup at ss / hold at ff | slack >= 0 | +0.312 / +0.024 ns | +0.269 / +0.069 ns |
+| Stage guard bands (placement 0.70, tree 0.35, global route 0.25 ns) | met at each stage | +0.788, +0.429, +0.334 | +0.746, +0.431, +0.331 |
+| Clock group on the workload at tt | at most 12.0 mW | 11.35 mW | 11.43 mW |
+| Block power on the workload at tt | at most 103.0 mW | 102.01 mW | 102.07 mW |
+| Leakage of the spares and their tie cells at tt | reported | 0.008 uW of the block's 75.14 uW | none |
+| Cell area (without SRAMs) | reported | 657,304 um2, of which spares and ties 18,723 um2 (638,581 without) | 638,435 um2 |
+| Utilization after placement | reported | 51.11% (spares 0.46 points) | 50.65% |
+| Skew of `clk` at ss / ff, extracted | 0.50 / 0.25 ns | 0.570 (missed) / 0.213 ns | 0.545 (missed) / 0.201 ns |
+| Insertion delay of `clk` at ss / ff (mean) | reported | 3.372 / 1.266 ns | 3.372 / 1.266 ns |
+| Clock buffers | reported | 285 `clkbuf_16`, 473 `clkbuf_8`, 153 `clkbuf_4`; clock wire 132,574 um (132,847 on r17) | 288 `clkbuf_16`, 474 `clkbuf_8`, 161 `clkbuf_4` |
+| Hold buffers (tree, global route, antenna) | reported | 110, 0, 1 | 102, 0, 3 |
+| Global-route usage, overflow | reported | 24.71%, none | 24.61%, none |
+| Scan chains | spares on none | 8 on `clk` of at most 759 and 1 on `ring_clk` of 191, as on r17; 174 spare flip-flops on none | 8 and 1, same lengths |
+| Static IR drop | within 3% | 0.27% on vccd1, 0.26% on vssd1 | 0.27% |
+
+The spare count is 2.4% of the logic cells, more than the usual 1%,
+because the reach holds over every row of the core: covering only the cells
+of global placement took fewer islands but left repair buffers and SRAM pin
+buffers of later stages up to 276 um from a spare (trials t29 and t30, run
+record r18, section 2). The `clk` skew at ss stays on the pending list
+(`clock_skew`, 0.570 ns against 0.50); the tree stage read 0.530 ns and
+extraction added the rest, as on r15 and r17. The rows of the targets table
+below that release 1.3 does not change stay r13's.
+
+Open after release 1.3 (run record r18, section 7): the `clk` skew at ss
+and the RC correlation stay on the pending list, the worst hold at ff is
++0.024 ns (the scan input of chain 3), no metal-only change has been made
+on this base yet, and `make gds` from the tag `v1.3` has not been run
+again.
 
 ## Release 1.2
 
@@ -80,7 +151,7 @@ route. `main` after the tag repeats the flag in the antenna stage's
 incremental calls and stops where routes are still missing; on r16's
 database the route stage then ended with no net over the ratio. No release
 run has been made with that change, and the global-route stage's
-incremental calls still lack the flag.
+incremental calls still lack the flag. Release 1.3 takes both (run r20).
 
 Release 1.1 stays buildable from its tag: `git checkout v1.1` and `make
 signoff` in a clean checkout rebuild it (run r14 did so from `d44b179`).
@@ -192,8 +263,9 @@ The test command, which CI runs, is
 It runs the check that the reusable flow names nothing of the block, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow from synthesis through placement, the early sign-off of
 the placed database, the model's own checks, the four-state reset
-simulation, the floorplan check and the scan shift simulation of the placed
-database. `make gds` builds the layout (its last stage, `make eco`, repairs
+simulation, the floorplan check, the scan shift simulation and the spare
+check of the placed database. `make spare-faults` shows the spare check
+failing on a copy of the placed database without one island. `make gds` builds the layout (its last stage, `make eco`, repairs
 what extraction still finds on the routed database, SRAM output nets
 included), `make views` the hand-off views (GDS,
 abstract LEF, Liberty and SPEF at ss, tt and ff, each in its own session,
