@@ -105,6 +105,12 @@ interface, with the edge on which they stand.
 before the frame is anchored (plan, section 2.1). The first 268 samples after
 the anchor are the stage fill and carry no input (plan, section 4.5).
 
+While ``MUTE`` (``CONTROL[6]``) is 1, every ``dac_valid`` strobe carries
+``dac_data`` = 0, and ``dac_data`` holds that 0 until the next strobe. The datapath
+runs on behind the mute, so ``dac_valid`` keeps its cadence and the latency
+is unchanged. When ``MUTE`` is cleared, the output resumes with exactly the
+composite that an unmuted block sends at that strobe (section 3.3).
+
 The ports during and after each reset are given below.
 
 .. list-table:: Ports during and after a reset
@@ -236,7 +242,12 @@ the reset asserts.
 
 Addresses are word addresses within the block. Registers hold the value
 written, none clears on read, and reserved bits read 0. The reset values
-below are set by ``rst_n``.
+below are set by ``rst_n``, and ``ring_rst_n`` changes no register.
+Reserved bits of ``CONTROL`` are [31:7].
+
+``MUTE`` is release 1.4's, built in metal alone on release 1.3's layout
+(plan, section 13). In release 1.3, ``CONTROL[6]`` is reserved: it reads 0
+and a write to it has no effect.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -255,7 +266,7 @@ below are set by ``rst_n``.
      - ``CONTROL``
      - RW
      - 0
-     - [3:0] carrier enable, [5:4] stage 1 and 2 enable
+     - [3:0] carrier enable, [5:4] stage 1 and 2 enable, [6] ``MUTE``
    * - 0x002
      - ``STATUS``
      - R
@@ -357,5 +368,12 @@ meets the datapath on one register or memory, the outcome is as follows.
      - cannot meet, because the write is refused while any carrier is enabled
    * - frequency, enable or threshold write and the stream
      - takes effect from one sample boundary, not specified to the sample
+   * - ``MUTE`` write and the stream
+     - the first strobe that carries 0, or the first that carries the
+       composite again, follows the write's execution and is not specified
+       to the strobe. It comes at the latest with the first strobe after
+       the write's response. Only a write to ``CONTROL`` and ``rst_n``
+       change ``MUTE``, and the datapath's state is the same as in an
+       unmuted block
    * - ring read of a pulse table and a generator read of the same word
      - both return the stored word
