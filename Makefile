@@ -283,3 +283,41 @@ clock-breakdown:
 
 clean:
 	rm -rf build/synth $(RESULTS) $(RESULTS)_*.log build/stamps build/views build/signoff
+
+# ----------------------------------------------------------------------------
+# ECO sources
+# ----------------------------------------------------------------------------
+
+# The frozen sources stay as they are. The ECO's patches go on a copy, whose
+# RTL is synthesized with the frozen flow configuration.
+ECO_NAME      := mute
+ECO_DIR       := eco/$(ECO_NAME)
+ECO_BUILD     := build/eco_$(ECO_NAME)
+ECO_SOURCES   := $(ECO_BUILD)/src
+ECO_SYNTH     := $(ECO_BUILD)/synth
+ECO_NETLIST   := $(ECO_SYNTH)/results/$(PLATFORM)/$(DESIGN)/base/1_2_yosys.v
+ECO_FROZEN    := $(shell git ls-files design.json rtl tb model tests sim)
+
+.PHONY: eco-sources eco-synth
+
+$(STAMPS)/eco_sources: FORCE
+	@$(STAMP) $@ scripts/eco_apply.sh $(wildcard $(ECO_DIR)/*) $(ECO_FROZEN)
+
+# The copy's RTL is read by the shell when the stamp is made, after the copy
+$(STAMPS)/eco_synth: $(ECO_SOURCES)/design.json $(STAMPS)/platform FORCE
+	@$(STAMP) $@ $(ECO_SOURCES)/rtl/*.sv flow/config.mk $(FLOW_SDC) $(STAMPS)/platform
+
+$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources
+	mkdir -p $(ECO_BUILD)
+	scripts/eco_apply.sh $(ECO_DIR) $(ECO_SOURCES) 2>&1 | tee $(ECO_BUILD)/sources.log
+
+# The file list follows flow/config.mk's, sorted, with the copy's folder
+$(ECO_NETLIST): $(STAMPS)/eco_synth $(PLATFORM_DIR)/config.mk
+	rm -rf $(ECO_SYNTH)
+	make -f $$FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) \
+	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCES)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" synth
+	python3 scripts/cell_count.py $@ --json $(ECO_SYNTH)/cell_count.json | tee $(ECO_BUILD)/cell_count.log
+
+eco-sources: $(ECO_SOURCES)/design.json
+eco-synth: $(ECO_NETLIST)

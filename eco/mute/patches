@@ -1,0 +1,3 @@
+rtl.patch
+model.patch
+tb.patch
