@@ -5,6 +5,15 @@
 source flow/scripts/settings.tcl
 
 set placed_db [setting PLACED_DB [file join $results_dir 5_place.odb]]
+
+# SPARE_MODE=after reads the database of a metal change, whose spare
+# flip-flops in use are registers like any other.
+set spare_mode [setting SPARE_MODE built]
+if {$spare_mode ni {built after}} {
+  puts "CHECK mode: FAIL SPARE_MODE is '$spare_mode', neither built nor after"
+  exit 1
+}
+
 if {[catch {read_db $placed_db} message]} {
   puts "CHECK database: FAIL $placed_db: $message"
   exit 1
@@ -514,6 +523,45 @@ proc clock_source {inst} {
   return "no clock port"
 }
 
+# A spare is in use when an input is on a net that no tie cell of its own
+# island drives, or its output drives a load.
+proc spare_in_use {inst} {
+  if {![regexp {_0*([0-9]+)_[^_]+$} [$inst getName] -> island]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net   [$iterm getNet]
+    if {$net eq "NULL" || [$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          return 1
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] &&
+          [regexp "^${::spare_prefix}_0*(\\d+)_tie\\d+\$" [[$driver getInst] getName] -> tie_island] &&
+          $tie_island == $island} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 1
+    }
+  }
+  return 0
+}
+
 check scan {
   set flops {}
   set first_stages 0
@@ -589,12 +637,17 @@ check scan {
     lappend lengths $length
   }
 
-  # Spare flip-flops belong on no chain
+  # Spare flip-flops belong on no chain, unless a change has put them in use
   set off_chain {}
   set spares 0
+  set used   0
   foreach inst $flops {
     set spare [string match ${::spare_prefix}_* [$inst getName]]
     incr spares $spare
+    if {$spare && $spare_mode eq "after" && [spare_in_use $inst]} {
+      set spare 0
+      incr used
+    }
     if {$spare && [dict exists $on_chain [$inst getName]]} {
       fault "spare flip-flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
     }
@@ -606,8 +659,14 @@ check scan {
     fault "[llength $off_chain] flip-flops on no chain ([join [lrange $off_chain 0 4] {, }] ...)"
   }
 
-  format "%d chains of %s flip-flops, %d of %d flip-flops on a chain, %d spare flip-flops, %d synchronizer first stages" \
-    [llength $lengths] [join $lengths /] [dict size $on_chain] [expr {[llength $flops] - $spares}] $spares $first_stages
+  if {$spare_mode eq "after"} {
+    format "%d chains of %s flip-flops, %d of %d flip-flops on a chain, %d spare flip-flops (%d in use and counted as registers, %d free), %d synchronizer first stages" \
+      [llength $lengths] [join $lengths /] [dict size $on_chain] [expr {[llength $flops] - $spares + $used}] \
+      $spares $used [expr {$spares - $used}] $first_stages
+  } else {
+    format "%d chains of %s flip-flops, %d of %d flip-flops on a chain, %d spare flip-flops, %d synchronizer first stages" \
+      [llength $lengths] [join $lengths /] [dict size $on_chain] [expr {[llength $flops] - $spares}] $spares $first_stages
+  }
 }
 
 if {$failed} {

@@ -171,6 +171,8 @@ if [ -n "$global_faults" ]; then
     echo "scan_shift ($label): FAIL, $line"
   done <<< "$global_faults"
 fi
+global_count=$(grep "^global PASS" "$work/structure.txt" | cut -d' ' -f3- || true)
+[ -z "$global_count" ] || echo "scan_shift ($label): $global_count"
 [ $chains -gt 0 ] || fail "no chain was traced"
 
 elapsed=$((SECONDS - started))

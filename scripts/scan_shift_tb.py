@@ -102,6 +102,14 @@ class Configuration:
                                 cwd=REPO, capture_output=True, text=True)
         self.spare_prefix = result.stdout.strip() + "_" if result.returncode == 0 and result.stdout.strip() else None
 
+        # SPARE_MODE=after reads the netlist of a metal change, whose spare
+        # flops in use are registers like any other
+        self.spare_mode = os.environ.get("SPARE_MODE") or "built"
+        if self.spare_mode not in ("built", "after"):
+            fail(f"SPARE_MODE is '{self.spare_mode}', neither built nor after")
+        if self.spare_mode == "after" and not self.spare_prefix:
+            fail("no spare_prefix in the design configuration")
+
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -478,6 +486,30 @@ def latency(edges):
     return math.floor(time)
 
 
+def spare_in_use(netlist, config, instance):
+    """True when an input of a spare is on a net that no tie cell of its own
+    island drives, or its output drives a load."""
+    match = re.match(rf"^{re.escape(config.spare_prefix)}(\d+)_", instance.name)
+    if not match:
+        return False
+    island = int(match.group(1))
+    tie = re.compile(rf"^{re.escape(config.spare_prefix)}(\d+)_tie\d+$")
+    outputs = {bit for name, kind in netlist.ports.items() if kind == "output" for bit in netlist.bits(name)}
+    for pin, bits in instance.pins.items():
+        for bit in bits:
+            driver = netlist.drivers.get(bit)
+            if driver is not None and driver[0] is instance:
+                if netlist.loads.get(bit) or bit in outputs:
+                    return True
+                continue
+            if driver is None or driver[0] == "port":
+                return True
+            match = tie.match(driver[0].name)
+            if not match or int(match.group(1)) != island:
+                return True
+    return False
+
+
 # ----------------------------------------------------------------------------
 # Broken chain
 # ----------------------------------------------------------------------------
@@ -741,6 +773,10 @@ def main():
     scan_flops = sorted(name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance.master))
     plain_flops = sorted(name for name, instance in netlist.instances.items() if PLAIN_FLOP.match(instance.master))
     listed = {name: chain for chain, (clock, members) in report.items() for name in members}
+    spares = [name for name in scan_flops if config.spare_prefix and name.startswith(config.spare_prefix)]
+    in_use = set()
+    if config.spare_mode == "after":
+        in_use = {name for name in spares if spare_in_use(netlist, config, netlist.instances[name])}
 
     owner = {}
     results = []
@@ -754,12 +790,20 @@ def main():
         elif clock not in config.periods:
             faults.append(f"report gives the unknown clock {clock}")
 
-        # Trace against the report
-        if not fault and flops != members:
+        # Trace against the report. The report is written at scan stitching,
+        # so a spare flop that a later change put in use may be missing from it.
+        compared = flops
+        if in_use:
+            compared = [name for name in flops if name in listed or name not in in_use]
+            for position, name in enumerate(flops):
+                if name in in_use and name not in listed:
+                    print(f"scan_shift_tb: chain {chain} holds the spare flop {name} in use at flop {position} "
+                          f"of {len(flops)}, which the report does not list")
+        if not fault and compared != members:
             index = 0
-            while index < min(len(flops), len(members)) and flops[index] == members[index]:
+            while index < min(len(compared), len(members)) and compared[index] == members[index]:
                 index += 1
-            traced = flops[index] if index < len(flops) else "the chain end"
+            traced = compared[index] if index < len(compared) else "the chain end"
             expected = members[index] if index < len(members) else "the chain end"
             faults.append(f"flop {index} is {traced} in the netlist and {expected} in the report, "
                           f"{len(flops)} flops traced and {len(members)} reported")
@@ -788,10 +832,10 @@ def main():
             results.append(f"{chain} PASS {clock} {len(flops)} {latency(edges)} {'inverting' if inverted else 'non-inverting'}")
         rows.append((clock if clock in config.periods else next(iter(config.periods)), latency(edges), inverted))
 
-    # Flops on no chain, where only spares may stand
-    spares = [name for name in scan_flops if config.spare_prefix and name.startswith(config.spare_prefix)]
-    chained_spares = [name for name in spares if name in owner]
-    unchained = [name for name in scan_flops if name not in owner and name not in spares]
+    # Flops on no chain, where only free spares may stand
+    free = [name for name in spares if name not in in_use]
+    chained_spares = [name for name in free if name in owner]
+    unchained = [name for name in scan_flops if name not in owner and name not in free]
     stray = [name for name in unchained if name not in listed]
     missing = [name for name in listed if name not in netlist.instances]
     extra = sorted(set(report) - set(range(chains)))
@@ -808,7 +852,10 @@ def main():
     if extra:
         faults.append(f"the report holds chains {extra} beyond the {chains} scan ports")
     results += [f"global FAIL {fault}" for fault in faults]
-    if not faults:
+    if not faults and config.spare_mode == "after":
+        results.append(f"global PASS {len(scan_flops) - len(free)} scan flops, every one on a traced chain, "
+                       f"{len(in_use)} spare flops in use among them, and {len(free)} free spare flops on none")
+    elif not faults:
         results.append(f"global PASS {len(scan_flops) - len(spares)} scan flops, every one on a traced chain, "
                        f"and {len(spares)} spare flops on none")
 

@@ -7,6 +7,14 @@ source flow/scripts/settings.tcl
 
 set database [setting DATABASE ""]
 
+# SPARE_MODE=after reads the database of a metal change, in which some
+# spares serve the change and the rest stay in reserve.
+set spare_mode [setting SPARE_MODE built]
+if {$spare_mode ni {built after}} {
+  puts "SPARES: FAIL SPARE_MODE is '$spare_mode', neither built nor after"
+  exit 1
+}
+
 if {$database eq "" || ![file readable $database]} {
   puts "SPARES: FAIL no database to read (DATABASE is '$database')"
   exit 1
@@ -56,6 +64,9 @@ proc sequential {master} {
 }
 
 puts "SPARES database: $database"
+if {$spare_mode eq "after"} {
+  puts "SPARES mode: after a change"
+}
 puts [format "SPARES provision: %s; tie fanout %d, reach %.1f um, pitch %.1f um" \
   [join [lmap {function master} $spare_mix { string cat "$function $master" }] {, }] \
   $spare_tie_fanout $spare_reach $spare_pitch]
@@ -117,6 +128,7 @@ check count {
     scan $digits %d island
     if {[regexp {^tie[0-9]+$} $role]} {
       lappend ties($island) $inst
+      set tie_of($name) $island
     } elseif {$role in $functions} {
       lappend spares($island,$role) $inst
       set island_of($name) $island
@@ -181,7 +193,7 @@ check count {
 }
 
 # ----------------------------------------------------------------------------
-# Tie-off
+# Use
 # ----------------------------------------------------------------------------
 
 # Drivers and loads of a net, ports included
@@ -215,6 +227,88 @@ proc loads {net} {
   return $found
 }
 
+# After a change a spare is in use when an input has left its own island's
+# tie nets or its output drives a load. Inputs that the change leaves alone
+# stay tied, so only a pin on no net, on an undriven net or on another
+# island's tie net is a fault.
+set used [dict create]
+
+if {$spare_mode eq "after"} {
+  check use {
+    set rows {}
+    foreach island $islands {
+      foreach function $functions {
+        if {![info exists spares($island,$function)]} continue
+        foreach inst $spares($island,$function) {
+          set name     [$inst getName]
+          set wired    {}
+          set problems {}
+          foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            if {[$mterm getIoType] ne "INPUT"} {
+              if {$net ne "NULL" && [llength [loads $net]]} {
+                lappend wired "$pin [$net getName]"
+              }
+              continue
+            }
+            if {$net eq "NULL"} {
+              lappend problems "$name/$pin is on no net"
+              continue
+            }
+            set driven [drivers $net]
+            lassign [lindex $driven 0] driver driver_pin
+            set tie ""
+            if {[llength $driven] == 1 && $driver ne "port" && [info exists tie_of([$driver getName])]} {
+              set tie $tie_of([$driver getName])
+            }
+            if {$tie eq $island} continue
+            if {$tie ne ""} {
+              lappend problems "$name/$pin is on [$net getName], a tie net of island $tie"
+            } elseif {![llength $driven]} {
+              lappend problems "$name/$pin is on [$net getName], which has no driver"
+            }
+            lappend wired "$pin [$net getName]"
+          }
+
+          # A spare with an open input and nothing wired is left to the
+          # tie-off check.
+          if {![llength $wired]} continue
+          dict set used $name $function
+          foreach problem $problems {
+            fault $problem
+          }
+          lappend rows [list $name $function $island [join $wired {, }]]
+        }
+      }
+    }
+
+    puts "SPARES spares in use:"
+    puts [format "  %-16s  %-8s  %6s  %s" spare function island "pins on signal nets"]
+    foreach row $rows {
+      lassign $row name function island pins
+      puts [format "  %-16s  %-8s  %6d  %s" $name $function $island $pins]
+    }
+    set in_use [dict create]
+    dict for {name function} $used {
+      dict incr in_use $function
+    }
+    set spare_total 0
+    foreach key [array names spares] {
+      incr spare_total [llength $spares($key)]
+    }
+    format "%d spares in use (%s), %d free" [dict size $used] \
+      [expr {[dict size $used] ? [join [lmap {function count} $in_use { string cat "$function $count" }] {, }] : "none"}] \
+      [expr {$spare_total - [dict size $used]}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tie-off
+# ----------------------------------------------------------------------------
+
 # Every spare and tie carries dont_touch apart from the spare flop, which
 # must not, because a dont_touch flop stops the clock tree builder.
 check tie-off {
@@ -226,6 +320,7 @@ check tie-off {
       if {![info exists spares($island,$function)]} continue
       foreach inst $spares($island,$function) {
         set name [$inst getName]
+        if {[dict exists $used $name]} continue
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -313,8 +408,12 @@ check tie-off {
     }
   }
 
-  format "%d spare inputs on ties of their own island, largest tie fanout %d of %d, %d supply pins on the rails" \
-    $tied $largest $spare_tie_fanout $supplied
+  set detail [format "%d spare inputs on ties of their own island, largest tie fanout %d of %d, %d supply pins on the rails" \
+    $tied $largest $spare_tie_fanout $supplied]
+  if {$spare_mode eq "after"} {
+    append detail ", [dict size $used] spares in use passed over"
+  }
+  set detail
 }
 
 # ----------------------------------------------------------------------------
@@ -340,7 +439,7 @@ proc logic_master {master} {
 # covers the whole bin
 proc bin_candidates {x0 y0 x1 y1} {
   set lists {}
-  foreach function $::functions {
+  foreach function $::reach_functions {
     set bound inf
     foreach {sx sy} $::spare_points($function) {
       set far [expr {max(abs($sx - $x0), abs($sx - $x1)) + max(abs($sy - $y0), abs($sy - $y1))}]
@@ -368,7 +467,7 @@ proc measure_reach {cells} {
   set die  [$::block getDieArea]
   set x0   [$die xMin]
   set y0   [$die yMin]
-  set count [llength $::functions]
+  set count [llength $::reach_functions]
   for {set f 0} {$f < $count} {incr f} {
     set distances($f)     {}
     set farthest($f)      -1
@@ -414,11 +513,19 @@ proc measure_reach {cells} {
 
 set logic_count 0
 
+# After a change the reach is measured to the free spares alone, and the
+# spares in use count as logic cells. It is then a report of the provision
+# left and fails only when it cannot be measured.
+set reach_functions $functions
+set exhausted       {}
+set short           {}
+
 check reach {
   set started [clock milliseconds]
   set cells {}
   foreach inst [$block getInsts] {
-    if {[string match "${spare_prefix}_*" [$inst getName]] || ![logic_master [$inst getMaster]]} continue
+    if {([string match "${spare_prefix}_*" [$inst getName]] && ![dict exists $used [$inst getName]]) ||
+        ![logic_master [$inst getMaster]]} continue
     lappend cells $inst {*}[centre $inst]
   }
   set logic_count [expr {[llength $cells] / 3}]
@@ -426,25 +533,35 @@ check reach {
     error "no logic cell"
   }
 
+  set reach_functions {}
   foreach function $functions {
     set spare_points($function) {}
     foreach island $islands {
       if {![info exists spares($island,$function)]} continue
       foreach inst $spares($island,$function) {
+        if {[dict exists $used [$inst getName]]} continue
         lappend spare_points($function) {*}[centre $inst]
       }
     }
-    if {![llength $spare_points($function)]} {
+    if {[llength $spare_points($function)]} {
+      lappend reach_functions $function
+    } elseif {$spare_mode eq "after"} {
+      puts "SPARES reach $function: no free spare left"
+      lappend exhausted $function
+    } else {
       error "no spare of function $function"
     }
+  }
+  if {![llength $reach_functions]} {
+    error "no free spare of any function"
   }
   measure_reach $cells
 
   set worst      0
   set worst_name ""
   set index [expr {int(ceil(0.95 * $logic_count)) - 1}]
-  for {set f 0} {$f < [llength $functions]} {incr f} {
-    set function [lindex $functions $f]
+  for {set f 0} {$f < [llength $reach_functions]} {incr f} {
+    set function [lindex $reach_functions $f]
     set p95 [lindex [lsort -integer $distances($f)] $index]
     set cell $farthest_cell($f)
     lassign [centre $cell] cx cy
@@ -454,8 +571,12 @@ check reach {
       lassign $beyond_box($f) bx0 by0 bx1 by1
       append line [format ", %d cells beyond %.1f um in (%.1f %.1f) to (%.1f %.1f)" \
         $beyond($f) $spare_reach [um $bx0] [um $by0] [um $bx1] [um $by1]]
-      fault [format "%s %.1f um from %s, %d cells beyond %.1f um" \
-        $function [um $farthest($f)] [$cell getName] $beyond($f) $spare_reach]
+      if {$spare_mode eq "after"} {
+        lappend short $function
+      } else {
+        fault [format "%s %.1f um from %s, %d cells beyond %.1f um" \
+          $function [um $farthest($f)] [$cell getName] $beyond($f) $spare_reach]
+      }
     } else {
       append line [format ", none beyond %.1f um" $spare_reach]
     }
@@ -466,9 +587,13 @@ check reach {
     }
   }
 
-  format "%d logic cells measured, largest distance %.1f um (%s) of %.1f um, %.1f s" \
-    $logic_count [um $worst] $worst_name $spare_reach [expr {([clock milliseconds] - $started) / 1000.0}]
-}
+  set measured measured
+  if {$spare_mode eq "after"} {
+    set measured "measured against the free spares, [dict size $used] spares in use among them"
+  }
+  format "%d logic cells %s, largest distance %.1f um (%s) of %.1f um, %.1f s" \
+    $logic_count $measured [um $worst] $worst_name $spare_reach [expr {([clock milliseconds] - $started) / 1000.0}]
+} [expr {$spare_mode ne "after"}]
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -653,5 +778,13 @@ if {[llength $failed]} {
   puts "SPARES: FAIL [join $failed {; }]"
   exit 1
 }
-puts [format "SPARES: PASS %d islands of %d functions, every logic cell within %.1f um of a spare of each" \
-  [llength $islands] [llength $functions] $spare_reach]
+if {$spare_mode ne "after"} {
+  puts [format "SPARES: PASS %d islands of %d functions, every logic cell within %.1f um of a spare of each" \
+    [llength $islands] [llength $functions] $spare_reach]
+} elseif {[llength $short] || [llength $exhausted]} {
+  puts [format "SPARES: PASS %d islands of %d functions, %d spares in use and wired, the rest tied, some logic cells farther than %.1f um from a free %s" \
+    [llength $islands] [llength $functions] [dict size $used] $spare_reach [join [concat $short $exhausted] { or }]]
+} else {
+  puts [format "SPARES: PASS %d islands of %d functions, %d spares in use and wired, the rest tied, every logic cell within %.1f um of a free spare of each" \
+    [llength $islands] [llength $functions] [dict size $used] $spare_reach]
+}
