@@ -1,0 +1,99 @@
+# ============================================================================
+# gates.tcl    Gate list of the transmit mute change
+# ============================================================================
+
+# spare_gate NAME FUNCTION {PIN NET ...} {NEAR ...} takes the free spare of
+# the function nearest to the centre of the NEAR instances. Pins left out
+# stay on the island's tie net. reconnect INSTANCE PIN NET moves one pin of
+# the base netlist. Nets that the base lacks are created.
+
+# ----------------------------------------------------------------------------
+# MUTE register
+# ----------------------------------------------------------------------------
+
+# The bank's gated clock opens for every bank write, so the register holds
+# through its own mux unless the CONTROL write select is high, as
+# control[5:0] do. It takes the scan link from control[3] to control[1].
+spare_gate mute_register flop {
+  CLK     clknet_4_3_0_u_regs/bank_clk
+  D       mute_next
+  RESET_B net34177
+  SCE     net39260
+  SCD     carrier_enable[3]
+  Q       mute
+} {u_regs/control[1]$_DFFE_PN0P_ u_regs/control[3]$_DFFE_PN0P_}
+
+spare_gate mute_hold mux2 {
+  A0 mute
+  A1 count_wdata[6]
+  S  u_regs/_0338_
+  X  mute_next
+} {u_regs/control[1]$_DFFE_PN0P_ u_regs/_1703_}
+
+reconnect {u_regs/control[1]$_DFFE_PN0P_} SCD mute
+
+# Mute toward the output registers
+spare_gate mute_driver buf {
+  A mute
+  X mute_buffered
+} {u_regs/control[1]$_DFFE_PN0P_}
+
+# ----------------------------------------------------------------------------
+# Read term
+# ----------------------------------------------------------------------------
+
+# Bit 6 of the read data takes decode AND is_control AND MUTE ahead of the
+# write-response zeroing (_2259_) and the finish enable of the response
+# register. _1189_ is decode inverted and _0337_ is is_control inverted.
+spare_gate mute_read_select nor2 {
+  A u_regs/_1189_
+  B u_regs/_0337_
+  Y mute_read_select
+} {u_regs/_2259_ u_regs/_2258_}
+
+spare_gate mute_read_term nand2 {
+  A mute_read_select
+  B mute
+  Y mute_read_keep
+} {u_regs/_2259_ u_regs/_2258_}
+
+# A0 stays on the tie, so the mux passes the inverted read data while the
+# term is low and drives 0 (bit 6 reads 1) while it is high.
+spare_gate mute_read_data mux2 {
+  A1 u_regs/_0849_
+  S  mute_read_keep
+  X  mute_read_data
+} {u_regs/_2259_ u_regs/_2258_}
+
+reconnect u_regs/_2259_ B mute_read_data
+
+# ----------------------------------------------------------------------------
+# Output strobe
+# ----------------------------------------------------------------------------
+
+# Each dac_data bit is a NAND-NAND hold mux whose data half is enabled by
+# the strobe, from net38007 (buffer place38008) and net38006 (buffer
+# u_dac/place38007 behind it). The mux turns the input of place38008 into
+# the strobe AND NOT MUTE, A1 staying on the tie, so a strobe under mute
+# loads 0 into all 32 bits and dac_data changes only at strobes.
+spare_gate mute_strobe_gate mux2 {
+  A0 net38008
+  S  mute_buffered
+  X  dac_strobe
+} {place38008}
+
+reconnect place38008 A dac_strobe
+
+# Loads of those nets that must see every strobe move to net38008 ahead of
+# the mux: dac_valid, the second stage's pulse generators and the hold
+# half's inverter. Each is the end of a branch of net38007, whose wiring
+# holds met4 and is therefore trimmed, not routed again.
+reconnect {u_dac/dac_valid$_DFF_PN0_}                  D net38008
+reconnect {u_cfr2/g_generator[1].u_generator/_7148_}  C net38008
+reconnect {u_cfr2/g_generator[1].u_generator/_6820_}  C net38008
+reconnect {u_cfr2/g_generator[1].u_generator/_6261_}  A net38008
+reconnect {u_cfr2/g_generator[1].u_generator/_6256_}  A net38008
+reconnect {u_cfr2/g_generator[0].u_generator/_6787_}  B net38008
+reconnect {u_cfr2/g_generator[0].u_generator/_6445_}  C net38008
+reconnect {u_cfr2/g_generator[0].u_generator/_5871_}  A net38008
+reconnect u_dac/_105_                                 A net38008
