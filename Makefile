@@ -15,7 +15,7 @@ endif
 
 THREADS       ?= 4
 ROUTE_THREADS ?= 8
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
 # ----------------------------------------------------------------------------
@@ -268,9 +268,17 @@ own-checks: gds views power-sources
 	  $(OPENROAD) scripts/clock_figures.tcl
 	tests/bench_generators.sh
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-signoff: gds views own-checks
-	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# base and the change are signed off side by side, each on its own cores.
+ECO_SIGNOFF    = signoff run signoff/$(DESIGN)_$(ECO_NAME).toml
+signoff: gds views own-checks eco-synth eco-gds eco-views eco-own-checks
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff_base.log build/signoff_eco.log; \
+	exit $$status
 	$(MAKE) clock-breakdown
 
 # Clock tree capacitance and power by level, on the signed layout, its
@@ -321,3 +329,100 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(PLATFORM_DIR)/config.mk
 
 eco-sources: $(ECO_SOURCES)/design.json
 eco-synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+# The change is built in metal alone on the base's final database: the gate
+# list is mapped onto free spares and the edited netlist is checked at ss
+# and ff with estimated wires, its nets are routed below the held layers in
+# a session where every other net is fixed special wiring, and that wiring
+# goes back into the edited database.
+ECO_RESULTS   := build/$(DESIGN)_$(ECO_NAME)
+ECO_HELD      := via3 met4 via4 met5
+ECO_TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+ECO_ENV       := ECO_RESULTS=$(ECO_RESULTS) RESULTS_DIR=$(ECO_RESULTS) ECO_HELD_LAYERS="$(ECO_HELD)"
+ECO_SCRIPTS   := flow/scripts/spare_eco.tcl flow/scripts/spare_eco_timing.tcl flow/scripts/spare_eco_route.tcl \
+                 flow/scripts/spare_eco_merge.tcl scripts/eco_def.py
+
+.PHONY: eco-stage eco-gds eco-views eco-check-views eco-own-checks eco-masks
+
+$(STAMPS)/eco_stage: FORCE
+	@$(STAMP) $@ $(ECO_SCRIPTS) $(ECO_DIR)/gates.tcl $(SETTINGS)
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco_stage
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)/reports
+	$(ECO_ENV) ECO_BASE=$(RESULTS)/6_final.odb ECO_GATES=$(ECO_DIR)/gates.tcl \
+	  ECO_CHAINS=$(RESULTS)/reports/scan_chains.txt \
+	  $(OPENROAD) flow/scripts/spare_eco.tcl 2>&1 | tee $(ECO_RESULTS)_edit.log
+	$(ECO_ENV) $(OPENROAD) flow/scripts/spare_eco_timing.tcl 2>&1 | tee $(ECO_RESULTS)_edit_timing.log
+	python3 scripts/eco_def.py held $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_nets.txt \
+	  $(ECO_RESULTS)/eco_held.def --tech-lef $(ECO_TECH_LEF)
+	$(ECO_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/spare_eco_route.tcl 2>&1 \
+	  | tee $(ECO_RESULTS)_route.log
+	python3 scripts/eco_def.py wires $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_routed.def \
+	  $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco_wires.tcl --tech-lef $(ECO_TECH_LEF)
+	$(ECO_ENV) $(OPENROAD) flow/scripts/spare_eco_merge.tcl 2>&1 | tee $(ECO_RESULTS)_merge.log
+	$(ECO_ENV) ECO_TIMING_DB=$@ ECO_WIRING=extracted \
+	  $(OPENROAD) flow/scripts/spare_eco_timing.tcl 2>&1 | tee $(ECO_RESULTS)_final_timing.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/finish
+	RESULTS_DIR=$(ECO_RESULTS) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_RESULTS)_finish.log
+
+eco-stage: $(ECO_RESULTS)/6_final.odb
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# Hand-off views of the change, as for the base, from its own folder
+$(ECO_RESULTS)/views/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds $(STAMPS)/views scripts/pin_table.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  for step in parasitics model; do \
+	    RESULTS_DIR=$(ECO_RESULTS) VIEW_STEP=$$step VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 \
+	      | tee $(ECO_RESULTS)_views_$${step}_$$corner.log; \
+	  done; \
+	done
+	for mode in $(MODES); do \
+	  RESULTS_DIR=$(ECO_RESULTS) VIEW_STEP=constraints VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl 2>&1 \
+	    | tee $(ECO_RESULTS)_views_$$mode.log; \
+	done
+	RESULTS_DIR=$(ECO_RESULTS) DATABASE=$(ECO_RESULTS)/6_final.odb ABSTRACT=$(ECO_RESULTS)/views/$(DESIGN).lef \
+	  PINS=$(ECO_RESULTS)/views/$(DESIGN)_pins.inc $(OPENROAD) scripts/pin_table.tcl
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+eco-views: $(ECO_RESULTS)/views/$(DESIGN).gds
+
+# The change's views against themselves as for the base, and its abstract
+# against the base's, which a metal change below the held layers keeps
+eco-check-views: eco-views views
+	for corner in $(VIEW_CORNERS); do \
+	  for side in netlist model; do \
+	    RESULTS_DIR=$(ECO_RESULTS) CHECK_SIDE=$$side CHECK_CORNER=$$corner VIEWS_DIR=$(ECO_RESULTS)/views \
+	      $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(ECO_RESULTS)_check_views_$${side}_$$corner.log; \
+	  done; \
+	done
+	for mode in $(MODES); do \
+	  for corner in ss ff; do \
+	    RESULTS_DIR=$(ECO_RESULTS) CHECK_SIDE=constraints CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      VIEWS_DIR=$(ECO_RESULTS)/views $(OPENROAD) scripts/check_views.tcl 2>&1 \
+	      | tee $(ECO_RESULTS)_check_views_$${mode}_$$corner.log; \
+	  done; \
+	done
+	diff $(RESULTS)/views/$(DESIGN).lef $(ECO_RESULTS)/views/$(DESIGN).lef
+
+# GDS layers by which the change differs from the base; every layer below
+# mcon and every held layer must be equal
+eco-masks: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	$$PYTHON_EXE scripts/mask_diff.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  --held $(ECO_HELD) --report $(ECO_RESULTS)/reports/mask_diff.txt
+
+# Checks that the sign-off command does not make, on the change's layout
+eco-own-checks: eco-views eco-masks
+	SPARE_MODE=after scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/reports/scan_chains.txt
+	python3 scripts/cell_count.py $(ECO_RESULTS)/views/$(DESIGN).v --json build/eco_final_cell_count.json
+	tests/reset_xcheck.sh $(ECO_RESULTS)/views/$(DESIGN).v
+	SPARE_MODE=after PLACED_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	SPARE_MODE=after DATABASE=$(ECO_RESULTS)/6_final.odb SPARE_TABLE=$(ECO_RESULTS)/views/$(DESIGN)_spares.inc \
+	  $(OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/eco_spare_reach.log
+	RESULTS_DIR=$(ECO_RESULTS) SPEF_SS=$(ECO_RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(ECO_RESULTS)/views/$(DESIGN)_ff.spef \
+	  $(OPENROAD) scripts/clock_figures.tcl

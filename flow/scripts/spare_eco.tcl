@@ -301,9 +301,9 @@ if {$chain_report ne ""} {
   set ahead [dict create]
   foreach entry $used {
     set inst [$block findInst [lindex $entry 2]]
-    set scan_in [$inst findITerm SCD]
+    set scan_pin [$inst findITerm SCD]
     set q [$inst findITerm Q]
-    if {$scan_in eq "NULL" || [tie_net [$scan_in getNet]] || [$q getNet] eq "NULL"} {
+    if {$scan_pin eq "NULL" || [tie_net [$scan_pin getNet]] || [$q getNet] eq "NULL"} {
       continue
     }
     foreach load [[$q getNet] getITerms] {
