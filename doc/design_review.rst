@@ -363,7 +363,7 @@ and the run or test that covers it.
      - Release 1.2 routes the nets again in full where the router holds no
        routes, which loses the routes that the diode rounds changed (on
        r16's database one net over the ratio after the route stage); r17
-       did not take that path. On ``main`` after the tag, both incremental
+       did not take that path. On ``main`` after release 1.2's commit, both incremental
        calls of the antenna stage repeat ``-allow_congestion`` and the stage
        stops if routes are still missing: on r16's database it then left 6
        nets to the route stage and the route stage 0. Release 1.3 takes
@@ -373,7 +373,7 @@ and the run or test that covers it.
        record r18, section 3).
      - r16's global-route database, run again in sessions of their own
        (run record r16, section 5); run r17; the antenna and route stages
-       after the tag on r16's database, and the antenna stage with the old
+       after release 1.2's commit on r16's database, and the antenna stage with the old
        incremental start; trials t29 and t30 and run r19
    * - P17
      - Spare islands made over the placed cells alone left the channels
@@ -400,3 +400,98 @@ and the run or test that covers it.
      - the spare check's supply-pin rule, seen to fail on the earlier
        stage's output; run r20 (run record r18, section 2)
 
+
+4. Review of the transmit mute change
+=====================================
+
+The plan of the metal-only transmit mute (specification section 13) was
+reviewed before the change was built. Findings E1 to E5 are that review's.
+Findings E6 to E9 were found while the change was built. Each gives the
+case, its severity, the fix and the run or test that covers it.
+
+.. list-table:: Findings on the transmit mute change
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bank's gated clock opens for writes to ``CONTROL``,
+       ``NCO_FREQ0`` to ``NCO_FREQ3`` and both thresholds, so a spare flop
+       on that leaf with D on write data bit 6 is muted by a write of 0x40
+       to ``NCO_FREQ0``.
+     - serious
+     - The flop holds through a spare mux selected by the ``CONTROL``
+       write select of ``control[5:0]`` (section 13.3).
+     - the mute test's ``NCO_FREQ0`` and threshold writes with bit 6 set
+       and clear (a design with that fault fails it); ``equiv`` on the
+       edited netlist
+   * - E2
+     - The read term at the response register's input sets bit 6 in the
+       write response after a ``CONTROL`` write with ``MUTE`` 1, since the
+       command address stays at 0x001.
+     - serious
+     - The term joins the inverted read data ahead of the write-response
+       zeroing (section 13.3).
+     - the mute test's write-response check; ``equiv`` on
+       ``response_rdata``
+   * - E3
+     - r20's databases had no recorded checksums and the repository holds
+       no tags, so a base that differs below mcon would pass.
+     - serious
+     - r20's checksums are recorded (run record r18, section 7); the base
+       is rebuilt from the frozen sources at ``HEAD`` and compared with
+       them before the change is built.
+     - the rebuild's checksum table (run record r21); the base
+       configuration's sign-off with its record check
+   * - E4
+     - Editing ``rtl/`` and ``tb/`` in place makes the base configuration
+       fail on release 1.3's layout.
+     - serious
+     - Patches in ``eco/mute`` applied to a copy, and a configuration of
+       the change's own (section 13.1).
+     - ``make signoff`` runs both configurations; the lock check
+   * - E5
+     - Thirty-two output gates mapped to the nearest free mux2 land 0.4 to
+       0.7 mm from their flops on dont_touch drivers.
+     - serious
+     - The patch is designed from the base netlist: one mux ahead of the
+       output registers' enable buffer mutes all 32 bits (section 13.3).
+     - the gate table with distances (section 13.3); the change's
+       electrical and timing checks
+   * - E6
+     - The first form of the patch moved the 32 enable pins off net38007,
+       whose wiring has a met4 jog and passes through two of those pins.
+       Trimmed, it left metal over the pins where the new net had to land
+       (3 shorts after routing).
+     - serious
+     - The enable net keeps its pins and is driven through the mux; the
+       eight loads that must see every strobe leave it instead, each at
+       the end of a branch. A trim that would leave wiring over a lost pin
+       routes the net again, or stops the stage where the net holds held
+       layers.
+     - the DEF step's check on every trimmed net; the mask report
+   * - E7
+     - The router put new pin vias whose li1 pads reach 5 to 50 nm out of
+       their pins, and a net routed again lost an old via whose pad did, so
+       li1 changed by 0.02 um2 in 5 places.
+     - serious
+     - Pin vias must lie inside their pins on li1, and an old pin via
+       whose li1 pad reaches out of its pin is kept, on the net that the
+       pin now belongs to.
+     - the mask report's li1 row
+   * - E8
+     - With the islands' own tie nets held, the router could not reach the
+       spare flop's D pin beside them and ended with one spacing fault.
+     - moderate
+     - Every tie net of an island that the change uses is routed again.
+     - the routing step's violation count
+   * - E9
+     - One buffer for the output registers' 32 enable pins gave a 0.60 ns
+       transition at ss against the 0.5 ns limit.
+     - moderate
+     - Superseded by the mux ahead of the existing enable buffers (E6).
+     - the change's electrical check before routing

@@ -25,8 +25,8 @@ route and ECO, 8 jobs for the sign-off command. Other jobs shared the
 machine. The run started at 07:20 and ended at 10:15 (2 h 55 min), with
 exit status 0.
 
-For the comparison, release 1.0 was built again from its tag ``v1.0`` in a
-fresh clone with ``make gds`` (1 h 36 min, exit status 0). That build is
+For the comparison, release 1.0 was built again from its commit
+``16e5da6`` in a fresh clone with ``make gds`` (1 h 36 min, exit status 0). That build is
 called the v1.0 rebuild below.
 
 2. Stage databases against v1.0
@@ -140,7 +140,7 @@ v1.0 rebuild. Two results differ in their bytes:
   differ in every build. KLayout's ``strmcmp`` finds the layouts of r14,
   r13 and the v1.0 rebuild identical.
 
-The v1.0 rebuild also shows that the tag builds release 1.0: its final
+The v1.0 rebuild also shows that commit ``16e5da6`` builds release 1.0: its final
 database equals r13's byte for byte.
 
 3. Sign-off

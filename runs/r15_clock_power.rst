@@ -622,7 +622,7 @@ verified fix, and were not given a release run.
 
 - Release 1.2 has no release run on the corrected flow. That run, its
   record, ``signoff run --release``, the hand-off views with
-  ``make check-views`` and the tag are still to do. The integration notes
+  ``make check-views`` and the release commit are still to do. The integration notes
   and the hand-off figures of the README stay those of release 1.1.
 - The skew target of ``clk`` (0.50 ns at ss, 0.25 ns at ff, specification
   section 11.3) was missed on r15 (0.596 and 0.258 ns) and remains on the

@@ -295,7 +295,7 @@ diode round and 0 after its second, with no routing violation, setup
 +0.279 ns and hold +0.101 ns: the route stage's result that r16 would have
 had.
 
-The antenna stage on ``main`` after the tag ``v1.2`` makes both
+The antenna stage on ``main`` after commit ``1cdf133`` makes both
 incremental calls with ``-allow_congestion`` and stops, rather than routing
 the nets again in full, should the router still hold no routes. Given the
 old incremental start on r16's database, through the wrapper below, the
@@ -554,11 +554,12 @@ included:
 Its figures equal r17's record to the last digit (setup +0.269488 ns,
 hold +0.068647 ns, 102.069 mW, 12,546 excepted endpoints, 638,435 um2 of cells),
 so the record was not written again. The hand-off views of r17 pass ``make
-check-views`` (ss, tt and ff, both modes). Release 1.2 is tagged ``v1.2``
-on the commit that records this run; it differs from ``285f1db`` in records
+check-views`` (ss, tt and ff, both modes). Release 1.2 is commit
+``1cdf133``, which records this run; it differs from ``285f1db`` in records
 and documents only.
 
-The tag was then built again: ``make gds`` in a fresh clone of ``v1.2``
+The release was then built again: ``make gds`` in a fresh clone checked
+out at ``1cdf133``
 with an empty build folder (23:11 to 00:41, the Makefile's thread counts,
 while the antenna tests of section 5 shared the machine). Every stage
 result equals r17's byte for byte (MD5 below), except the antenna
@@ -596,7 +597,7 @@ finds the two layouts identical (status 0).
   diode rounds, routes the nets again in full, which left one net over the
   antenna ratio after the route stage on r16's database (section 5); a
   layout built that way would fail sign-off. The cause is now known
-  (section 5), and the stage on ``main`` after the tag keeps the routes
+  (section 5), and the stage on ``main`` after commit ``1cdf133`` keeps the routes
   (0 nets over the ratio after the route stage on r16's database), but no
   release run has been made with it. The global-route stage's incremental
   calls still lack ``-allow_congestion``.

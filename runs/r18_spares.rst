@@ -379,12 +379,53 @@ included:
 
 The hand-off views of r20 pass ``make check-views`` at ss, tt and ff, in
 both modes, with the largest difference between model and netlist of 4, 5
-and 3 ps over 1,552 port figures a corner. Release 1.3 is tagged ``v1.3``
-on the commit that records this run. It differs from ``74d7402`` in
+and 3 ps over 1,552 port figures a corner. Release 1.3 is commit ``bf8eae4``,
+which records this run. It differs from ``74d7402`` in
 records, documents, the layout picture script and the spare fault test's
 default island, and not in the flow.
 
-7. Open
+7. Checksums of r20's build
+===========================
+
+r20's build folder could still be read after the release, and the MD5 sums
+of its synthesis netlist, stage databases and GDS are given below, so that a
+later rebuild of release 1.3 can be compared with it. The GDS carries the
+date it was written, so two streams of one layout differ in their sums and
+are compared as layouts (``scripts/stage_md5.sh``).
+
+.. list-table:: MD5 of r20's results
+   :header-rows: 1
+
+   * - Result
+     - MD5
+   * - ``1_2_yosys.v``
+     - ``9925db511a720ed64e8065777f356f97``
+   * - ``2_floorplan.odb``
+     - ``2c3bed5bbf4d1a3694d86a1d7b67cdf1``
+   * - ``3_scan.odb``
+     - ``43e71ca9d4ae0a7495a427c25b6cf05d``
+   * - ``4_pdn.odb``
+     - ``0be367d50983398b08ce7cb45304f52c``
+   * - ``5_1_global_place.odb``
+     - ``5400693ea69477dec725f07f220e0901``
+   * - ``5_place.odb``
+     - ``35335cc2e19efde7a59f3321af3fc50d``
+   * - ``5_2_macro_buffers.odb``
+     - ``f7fdf9b95229d2f5d7cfec3da85c2d9b``
+   * - ``6_1_cts.odb``
+     - ``f5b02d1d87213a1c6e9112f8edafcdde``
+   * - ``6_2_grt.odb``
+     - ``402508a3002be77e7fe91acd2680cd09``
+   * - ``6_3_antenna.odb``
+     - ``ca18eda63dbd9d9b4b1e27304d7b7233``
+   * - ``6_4_route.odb``
+     - ``333c7f7f8a8c2a5a3fb2d8a8186d40c1``
+   * - ``6_final.odb``
+     - ``2aa1359db343b443489ffbb332e45604``
+   * - ``6_final.gds``
+     - ``d10abfd690005193da371de4afc3a846``
+
+8. Open
 =======
 
 - The skew target of ``clk`` at ss (0.50 ns, specification section 11.3)
@@ -408,4 +449,5 @@ default island, and not in the flow.
   tie net.
 - ``make spare-faults`` is not part of ``make ci``; it was run on t30's
   and r20's placed databases (section 2).
-- ``make gds`` from the tag of release 1.3 has not been run again.
+- ``make gds`` from release 1.3's commit had not been run again; release
+  1.4 rebuilt it (run record r21).

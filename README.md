@@ -43,9 +43,9 @@ it ended at 07:44. Its sign-off verdict is **SIGNOFF PASS** (29 checks passed; f
 `signoff run --release` on r20's layout, against that record, also gives
 **SIGNOFF PASS** (30 checks, the record included; run record r18, section
 6), and `make check-views` passes on its hand-off views. Release 1.3 is
-tagged `v1.3` on the commit that records that run, which differs from
-`74d7402` in records, documents and two of the project's own scripts (the
-layout picture and the spare fault test), not in the flow. Two earlier release runs of this release were stopped by hand
+commit `bf8eae4`, which records that run and differs from `74d7402` in
+records, documents and two of the project's own scripts (the layout picture
+and the spare fault test), not in the flow. Two earlier release runs of this release were stopped by hand
 (r18 and r19, run record r18, section 2). The RTL, the testbench and the
 limits are release 1.2's.
 
@@ -82,8 +82,8 @@ below that release 1.3 does not change stay r13's.
 Open after release 1.3 (run record r18, section 7): the `clk` skew at ss
 and the RC correlation stay on the pending list, the worst hold at ff is
 +0.024 ns (the scan input of chain 3), no metal-only change has been made
-on this base yet, and `make gds` from the tag `v1.3` has not been run
-again.
+on this base yet, and `make gds` from commit `bf8eae4` had not been run
+again (release 1.4 rebuilt it, below).
 
 ## Release 1.2
 
@@ -97,10 +97,10 @@ passed; frozen, rebuilt, levels, faults and record had nothing to judge, as
 the run wrote the record). `signoff run --release` on r17's layout, against
 that record, also gives **SIGNOFF PASS** (30 checks, the record included;
 run record r16, section 7), and `make check-views` passes on its hand-off
-views. Release 1.2 is tagged `v1.2` on the commit that records that run,
-which differs from `285f1db` in records and documents only. `make gds` in
-a fresh clone of `v1.2` built r17's final database again, byte for byte
-(run record r16, section 7).
+views. Release 1.2 is commit `1cdf133`, which records that run and
+differs from `285f1db` in records and documents only. `make gds` in a fresh
+clone checked out at `1cdf133` built r17's final database again, byte for
+byte (run record r16, section 7).
 
 The breakdown of release 1.1's tree (`scripts/clock_breakdown.tcl`, `make
 clock-breakdown`) showed 1,286 `clkbuf_16` with leaves of 6.5 registers,
@@ -147,18 +147,18 @@ release 1.2's antenna stage routes the nets again in full, and on r16's
 database that left one net over the antenna ratio after the route stage,
 which sign-off would fail; r17 did not take that path. The cause is the
 incremental start without `-allow_congestion` after a congested first
-route. `main` after the tag repeats the flag in the antenna stage's
+route. `main` after `1cdf133` repeats the flag in the antenna stage's
 incremental calls and stops where routes are still missing; on r16's
 database the route stage then ended with no net over the ratio. No release
 run has been made with that change, and the global-route stage's
 incremental calls still lack the flag. Release 1.3 takes both (run r20).
 
-Release 1.1 stays buildable from its tag: `git checkout v1.1` and `make
-signoff` in a clean checkout rebuild it (run r14 did so from `d44b179`).
+Release 1.1 stays buildable from its commit: `git checkout d44b179` and
+`make signoff` in a clean checkout rebuild it (run r14 did so).
 
 ## Release 1.1
 
-Release 1.1 is commit `d44b179` (tag `v1.1`). It splits the flow from the
+Release 1.1 is commit `d44b179`. It splits the flow from the
 block: every value of this block left the reusable part (the Makefile,
 `.ci/run`, `flow/platform`, `flow/scripts` and `scripts`) for the block's
 own files, which are `design.json`, the design configuration
@@ -172,21 +172,21 @@ The layout and the figures did not change. Run r14 is one `make signoff`
 from a fresh clone of `d44b179`, with an empty build folder and the locked
 limits beside it, started once and not touched until it ended
 (`runs/r14_release.rst`). Every stage database from synthesis to the final
-layout is identical, byte for byte, to the same stage built again from the
-`v1.0` tag, except the global-route database, which the same flow does not
+layout is identical, byte for byte, to the same stage built again from
+commit `16e5da6`, except the global-route database, which the same flow does not
 reproduce byte for byte (its content, and the next stage's database, are
 identical; run record, section 2). Its sign-off verdict is **SIGNOFF PASS**
 (30 checks, the record of r13 included), and every figure equals r13's to
 the last digit, so the table below holds for both releases. `signoff run
 --release` on r14's layout also gives **SIGNOFF PASS** (30 checks). The
 hand-off views equal r13's. The two targets on the pending list stay open
-as for release 1.0 (below), with no new attempt. `make gds` from the tag
-`v1.0` still builds release 1.0: its final database equals r13's byte for
+as for release 1.0 (below), with no new attempt. `make gds` from commit
+`16e5da6` still builds release 1.0: its final database equals r13's byte for
 byte.
 
 ## Release 1.0
 
-Release 1.0 is commit `16e5da6` (tag `v1.0`). Its layout is that of run r13, built with
+Release 1.0 is commit `16e5da6`. Its layout is that of run r13, built with
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout into an empty
 build folder, with the flow and design of commit `f792882` (the release
 commit differs from it in records and documents only). Its sign-off
