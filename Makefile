@@ -359,11 +359,11 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco_stage
 	  $(OPENROAD) flow/scripts/spare_eco.tcl 2>&1 | tee $(ECO_RESULTS)_edit.log
 	$(ECO_ENV) $(OPENROAD) flow/scripts/spare_eco_timing.tcl 2>&1 | tee $(ECO_RESULTS)_edit_timing.log
 	python3 scripts/eco_def.py held $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_nets.txt \
-	  $(ECO_RESULTS)/eco_held.def --tech-lef $(ECO_TECH_LEF)
+	  $(ECO_RESULTS)/eco_held.def --tech-lef $(ECO_TECH_LEF) --held $(ECO_HELD)
 	$(ECO_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/spare_eco_route.tcl 2>&1 \
 	  | tee $(ECO_RESULTS)_route.log
 	python3 scripts/eco_def.py wires $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_routed.def \
-	  $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco_wires.tcl --tech-lef $(ECO_TECH_LEF)
+	  $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco_wires.tcl --tech-lef $(ECO_TECH_LEF) --held $(ECO_HELD)
 	$(ECO_ENV) $(OPENROAD) flow/scripts/spare_eco_merge.tcl 2>&1 | tee $(ECO_RESULTS)_merge.log
 	$(ECO_ENV) ECO_TIMING_DB=$@ ECO_WIRING=extracted \
 	  $(OPENROAD) flow/scripts/spare_eco_timing.tcl 2>&1 | tee $(ECO_RESULTS)_final_timing.log
@@ -421,7 +421,8 @@ eco-own-checks: eco-views eco-masks
 	SPARE_MODE=after scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/reports/scan_chains.txt
 	python3 scripts/cell_count.py $(ECO_RESULTS)/views/$(DESIGN).v --json build/eco_final_cell_count.json
 	tests/reset_xcheck.sh $(ECO_RESULTS)/views/$(DESIGN).v
-	SPARE_MODE=after PLACED_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	SPARE_MODE=after PLACED_DB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 	SPARE_MODE=after DATABASE=$(ECO_RESULTS)/6_final.odb SPARE_TABLE=$(ECO_RESULTS)/views/$(DESIGN)_spares.inc \
 	  $(OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/eco_spare_reach.log
 	RESULTS_DIR=$(ECO_RESULTS) SPEF_SS=$(ECO_RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(ECO_RESULTS)/views/$(DESIGN)_ff.spef \

@@ -205,6 +205,32 @@ def element_ends(element):
     return [(layers, start), (layers, end)]
 
 
+class PassOver(Exception):
+    """Wiring that stays would pass over a lost pin"""
+
+
+def held_wiring(statements, via_layers, held):
+    for layer, items in statements:
+        layers = {layer}
+        for item in items:
+            if item[0] == "via":
+                layers |= set(via_layers[item[1]])
+        if layers & set(held):
+            return True
+    return False
+
+
+def trim_or_route(name, statements, boxes, via_layers, held):
+    """Trimmed statements, or None where the net must be routed again"""
+    try:
+        return trim(statements, *boxes, via_layers=via_layers)
+    except PassOver as fault:
+        if held_wiring(statements, via_layers, held):
+            raise SystemExit("eco_def: %s: %s, and its wiring holds held layers" % (name, fault))
+        print("eco_def: %s: %s, so it is routed again" % (name, fault))
+        return None, 0
+
+
 def inside(point, boxes):
     return any(x1 <= point[0] <= x2 and y1 <= point[1] <= y2 for x1, y1, x2, y2 in boxes)
 
@@ -267,8 +293,7 @@ def trim(statements, lost_boxes, kept_boxes, via_layers):
         for x1, y1, x2, y2 in lost_boxes:
             if max(min(start[0], end[0]), x1) <= min(max(start[0], end[0]), x2) and \
                     max(min(start[1], end[1]), y1) <= min(max(start[1], end[1]), y2):
-                raise SystemExit("eco_def: wiring that stays passes over a lost pin at %d %d"
-                                 % (x1, y1))
+                raise PassOver("wiring that stays passes over a lost pin at %d %d" % (x1, y1))
 
     flags = {}
     for position, (index, element) in enumerate(flat):
@@ -351,8 +376,7 @@ def tcl_word(name):
 # ----------------------------------------------------------------------------
 
 def read_nets_file(path):
-    route, trims = [], {}
-    import shlex
+    route, trims, vias = [], {}, {}
     for line in open(path):
         if not line.strip():
             continue
@@ -366,9 +390,12 @@ def read_nets_file(path):
                 lost.append(tuple(int(value) for value in tcl_list(box)))
             kept = [tuple(int(value) for value in tcl_list(box)) for box in tcl_list(words[3])]
             trims[words[1]] = (lost, kept)
+        elif words[0] == "keep":
+            name, x, y, via = words[1:5]
+            vias.setdefault(name, []).append(("li1", [("point", int(x), int(y), None), ("via", via)]))
         else:
             raise SystemExit("eco_def: unread line in the net list: %s" % line)
-    return route, trims
+    return route, trims, vias
 
 
 def tcl_list(text):
@@ -400,11 +427,12 @@ def held_def(arguments):
     """The change's DEF with every net but those to route as special wiring"""
     text = open(arguments.def_in).read()
     widths, via_layers = read_technology(arguments.tech_lef, text)
-    route, trims = read_nets_file(arguments.nets)
+    route, trims, kept_vias = read_nets_file(arguments.nets)
     nets = split_section(text, "NETS")
     special = split_section(text, "SPECIALNETS")
     kept_nets = []
     held = []
+    rerouted = []
     trimmed = 0
     for block in net_blocks(nets.group(1)):
         name = block_name(block)
@@ -413,7 +441,12 @@ def held_def(arguments):
             continue
         header, kind, statements = parse_wiring(block)
         if name in trims:
-            statements, count = trim(statements, *trims[name], via_layers=via_layers)
+            statements, count = trim_or_route(name, statements, trims[name], via_layers,
+                                              arguments.held)
+            if statements is None:
+                kept_nets.append(header + " ;\n")
+                rerouted.append(name)
+                continue
             trimmed += count
         # Special nets take no rule; their widths are written out instead.
         header = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", header)
@@ -429,7 +462,7 @@ def held_def(arguments):
                 lines.append(line)
         wiring = "\n      + ROUTED " + "\n      NEW ".join(lines) if lines else ""
         held.append(header + wiring + "".join("\n      " + rect for rect in rects) + " ;\n")
-    missing = set(route) - {block_name(block) for block in kept_nets}
+    missing = set(route + rerouted) - {block_name(block) for block in kept_nets}
     if missing:
         raise SystemExit("eco_def: nets to route missing from the DEF: %s" % ", ".join(sorted(missing)))
     special_blocks = special.group(1)
@@ -450,28 +483,35 @@ def wire_data(arguments):
     routed = open(arguments.routed).read()
     edited = open(arguments.def_in).read()
     widths, via_layers = read_technology(arguments.tech_lef, edited)
-    route, trims = read_nets_file(arguments.nets)
+    route, trims, kept_vias = read_nets_file(arguments.nets)
     output = open(arguments.out, "w")
     found = set()
-    for block in net_blocks(split_section(routed, "NETS").group(1)):
-        name = block_name(block)
-        if name not in route:
-            continue
-        header, kind, statements = parse_wiring(block)
-        if not statements:
-            raise SystemExit("eco_def: net %s was not routed" % name)
-        output.write("route %s %s {%s}\n" % (tcl_word(name), kind,
-                                            " ".join(statement_data(s) for s in statements)))
-        found.add(name)
+    trimmed_data = {}
     for block in net_blocks(split_section(edited, "NETS").group(1)):
         name = block_name(block)
         if name not in trims:
             continue
         header, kind, statements = parse_wiring(block)
-        kept, count = trim(statements, *trims[name], via_layers=via_layers)
-        output.write("trim %s %s {%s}\n" % (tcl_word(name), kind,
-                                           " ".join(statement_data(s) for s in kept)))
+        kept, count = trim_or_route(name, statements, trims[name], via_layers, arguments.held)
+        if kept is None:
+            route.append(name)
+            continue
+        trimmed_data[name] = "trim %s %s {%s}\n" % (tcl_word(name), kind,
+                                                   " ".join(statement_data(s) for s in kept))
         print("eco_def: %s trimmed by %d of %d statements" % (name, count, len(statements)))
+    for block in net_blocks(split_section(routed, "NETS").group(1)):
+        name = block_name(block)
+        if name not in route or name in found:
+            continue
+        header, kind, statements = parse_wiring(block)
+        if not statements:
+            raise SystemExit("eco_def: net %s was not routed" % name)
+        statements += kept_vias.get(name, [])
+        output.write("route %s %s {%s}\n" % (tcl_word(name), kind,
+                                            " ".join(statement_data(s) for s in statements)))
+        found.add(name)
+    for name, line in trimmed_data.items():
+        output.write(line)
         found.add(name)
     missing = (set(route) | set(trims)) - found
     if missing:
@@ -486,12 +526,14 @@ def main():
     held.add_argument("nets")
     held.add_argument("def_out")
     held.add_argument("--tech-lef", required=True)
+    held.add_argument("--held", nargs="+", default=["via3", "met4", "via4", "met5"])
     wires = steps.add_parser("wires")
     wires.add_argument("def_in")
     wires.add_argument("routed")
     wires.add_argument("nets")
     wires.add_argument("out")
     wires.add_argument("--tech-lef", required=True)
+    wires.add_argument("--held", nargs="+", default=["via3", "met4", "via4", "met5"])
     arguments = parser.parse_args()
     if arguments.step == "held":
         held_def(arguments)

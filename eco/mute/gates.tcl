@@ -14,10 +14,12 @@
 # The bank's gated clock opens for every bank write, so the register holds
 # through its own mux unless the CONTROL write select is high, as
 # control[5:0] do. It takes the scan link from control[3] to control[1].
+# net34160 is the island's nearest buffer of the synchronized reset that
+# clears control[5:0].
 spare_gate mute_register flop {
   CLK     clknet_4_3_0_u_regs/bank_clk
   D       mute_next
-  RESET_B net34177
+  RESET_B net34160
   SCE     net39260
   SCD     carrier_enable[3]
   Q       mute

@@ -219,9 +219,10 @@ foreach move $reconnects {
 # ----------------------------------------------------------------------------
 
 # A net that gains a pin is routed again in full, below the held layers, so
-# its old wiring must lie below them too. A net that only loses pins is
-# routed again as well when its wiring lies below them, and otherwise keeps
-# its wiring less the branches to those pins.
+# its old wiring must lie below them too. A net that only loses pins keeps
+# its wiring less the branches to those pins, and so keeps the pin vias of
+# the pins that stay; the DEF step routes it again where that wiring would
+# pass over a lost pin.
 proc wire_layers {net} {
   set layers {}
   set wire [$net getWire]
@@ -255,18 +256,115 @@ proc wire_layers {net} {
   return [dict keys $layers]
 }
 
+# A pin via whose li1 pad reaches out of its pin is kept, on the net that
+# the pin now belongs to, since the li1 mask would lose that part with it.
+# The router puts its own pin vias inside the pins.
+proc li1_pads {iterm} {
+  set pads {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "li1"} {
+      lappend pads [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $pads
+}
+
+proc overhanging_vias {net iterms} {
+  set kept {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $kept
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      continue
+    }
+    if {$opcode != $odb::dbWireDecoder_TECH_VIA} {
+      continue
+    }
+    set via [$decoder getTechVia]
+    if {[[$via getBottomLayer] getName] ne "li1"} {
+      continue
+    }
+    lassign $point x y
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] ne "li1"} {
+        continue
+      }
+      set x1 [expr {$x + [$box xMin]}]
+      set y1 [expr {$y + [$box yMin]}]
+      set x2 [expr {$x + [$box xMax]}]
+      set y2 [expr {$y + [$box yMax]}]
+      foreach iterm $iterms {
+        set inside 0
+        set touches 0
+        foreach pad [li1_pads $iterm] {
+          lassign $pad px1 py1 px2 py2
+          if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+            set inside 1
+          }
+          if {$x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+            set touches 1
+          }
+        }
+        if {$touches && !$inside} {
+          lappend kept [list [[$iterm getNet] getName] $x $y [$via getName]]
+        }
+      }
+    }
+  }
+  return $kept
+}
+
+# Every tie net of an island that the change uses is routed again, so that
+# the router can clear the island's pins.
+set islands {}
+foreach entry $used {
+  regexp "^(${spare_prefix}_\\d+)_" [lindex $entry 2] -> island
+  dict set islands $island 1
+}
+foreach net [$block getNets] {
+  if {[regexp "^(${spare_prefix}_\\d+)_lo\\d+\$" [$net getName]  -> island] && [dict exists $islands $island]} {
+    dict set gained [$net getName] 1
+  }
+}
+
+set kept_vias {}
+foreach name [lsort [dict keys [dict merge $gained $lost]]] {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[dict exists $lost $name]} {
+    foreach pin [dict get $lost $name] {
+      lassign $pin inst_name term
+      lappend iterms [[$block findInst $inst_name] findITerm $term]
+    }
+  }
+  lappend kept_vias {*}[overhanging_vias $net $iterms]
+}
+puts "eco: [llength $kept_vias] pin vias kept for their li1 pads"
+
 set route_nets {}
 set trim_nets  {}
 foreach name [lsort [dict keys [dict merge $gained $lost]]] {
   set net [$block findNet $name]
-  set clash [lmap layer [wire_layers $net] { expr {$layer in $held ? $layer : [continue]} }]
-  if {[llength $clash] == 0} {
+  if {[dict exists $gained $name]} {
+    set clash [lmap layer [wire_layers $net] { expr {$layer in $held ? $layer : [continue]} }]
+    if {[llength $clash] > 0} {
+      error "net $name gains a pin but is wired on held layers [join $clash {, }]"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     lappend route_nets $name
-  } elseif {[dict exists $gained $name]} {
-    error "net $name gains a pin but is wired on held layers [join $clash {, }]"
   } else {
     lappend trim_nets $name
   }
@@ -279,6 +377,9 @@ foreach name [lsort [dict keys [dict merge $gained $lost]]] {
 set output [open $eco_dir/eco_nets.txt w]
 foreach name $route_nets {
   puts $output [list route $name]
+}
+foreach entry $kept_vias {
+  puts $output [list keep {*}$entry]
 }
 foreach name $trim_nets {
   set kept {}

@@ -18,10 +18,13 @@ foreach lef $sram_lefs {
 }
 read_def $eco_dir/eco_held.def
 
+# A pin via must lie inside its pin on li1, so that the li1 mask stays as
+# it is.
 set_routing_layers -signal met1-$top -clock met1-$top
-pin_access
+set via_in_pin [list -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1]
+pin_access {*}$via_in_pin
 global_route -congestion_iterations 30
-detailed_route -output_drc $eco_dir/eco_route_drc.rpt -verbose 1 \
+detailed_route -output_drc $eco_dir/eco_route_drc.rpt -verbose 1 {*}$via_in_pin \
   -droute_end_iter [setting ECO_ROUTE_ITERATIONS 64]
 
 set violations [drt::detailed_route_num_drvs]
