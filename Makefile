@@ -346,7 +346,7 @@ ECO_ENV       := ECO_RESULTS=$(ECO_RESULTS) RESULTS_DIR=$(ECO_RESULTS) ECO_HELD_
 ECO_SCRIPTS   := flow/scripts/spare_eco.tcl flow/scripts/spare_eco_timing.tcl flow/scripts/spare_eco_route.tcl \
                  flow/scripts/spare_eco_merge.tcl scripts/eco_def.py
 
-.PHONY: eco-stage eco-gds eco-views eco-check-views eco-own-checks eco-masks
+.PHONY: eco-stage eco-gds eco-views eco-check-views eco-own-checks eco-masks eco-mask-faults
 
 $(STAMPS)/eco_stage: FORCE
 	@$(STAMP) $@ $(ECO_SCRIPTS) $(ECO_DIR)/gates.tcl $(SETTINGS)
@@ -415,6 +415,11 @@ eco-check-views: eco-views views
 eco-masks: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	$$PYTHON_EXE scripts/mask_diff.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
 	  --held $(ECO_HELD) --report $(ECO_RESULTS)/reports/mask_diff.txt
+
+# The mask report on a copy of the base's GDS with one cell moved, which
+# must fail it (not in CI)
+eco-mask-faults: $(RESULTS)/6_final.gds
+	scripts/mask_diff_fault.sh $(RESULTS)/6_final.gds build/mask_faults
 
 # Checks that the sign-off command does not make, on the change's layout
 eco-own-checks: eco-views eco-masks
