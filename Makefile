@@ -63,7 +63,7 @@ SETTINGS      := flow/scripts/settings.tcl flow/design.tcl design.json $(SDCS)
 
 .PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views check-views-faults flow \
         bench ci ci-reuse ci-signoff ci-flow ci-early ci-checks signoff own-checks \
-        bench-generators reset-xcheck spare-faults cases clean power-sources scan-shift rc-figures clock-breakdown FORCE
+        bench-generators reset-xcheck spare-faults cases clean power-sources scan-shift rc-figures clock-breakdown ci-eco FORCE
 
 all: gds views
 
@@ -225,7 +225,7 @@ reset-xcheck:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-reuse ci-signoff ci-flow ci-early ci-checks
+ci: ci-reuse ci-signoff ci-flow ci-early ci-checks ci-eco
 
 # The reusable part of the flow names nothing of this block
 ci-reuse:
@@ -233,6 +233,10 @@ ci-reuse:
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+# The change's patched sources and testbench, under its own configuration
+ci-eco: eco-sources
+	$(ECO_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco
 
 ci-flow: place
 
