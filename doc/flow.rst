@@ -99,6 +99,50 @@ with the database that each one saves in the results folder.
      - hand-off views (integration notes, section 2)
      - ``views/``
 
+A metal-only change on the base's final database has stages of its own,
+given below, which write into ``build/percale_cfr_NAME`` for the change
+``NAME`` of ``eco/NAME`` (specification section 13).
+
+.. list-table:: Stages of a metal-only change
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Work
+     - Saves
+   * - ``eco-sources``
+     - ``scripts/eco_apply.sh``
+     - the change's patches applied to a copy of the RTL, model and
+       testbench, the cases written again and compared
+     - ``build/eco_NAME/src``
+   * - ``eco-synth``
+     - ORFS with ``flow/config.mk``
+     - synthesis of the patched RTL, the function that the change must equal
+     - ``build/eco_NAME/synth``
+   * - ``eco-stage``
+     - ``spare_eco.tcl``, ``spare_eco_timing.tcl``
+     - gate list mapped onto the nearest free spares, pins moved, chain
+       report spliced, timing and electrical check on estimated wires
+     - ``eco_edit.odb``, ``eco_nets.txt``
+   * -
+     - ``scripts/eco_def.py``, ``spare_eco_route.tcl``
+     - the change's nets routed below the held layers in a session where
+       every other net is special wiring, pin vias inside their pins
+     - ``eco_routed.def``
+   * -
+     - ``spare_eco_merge.tcl``, ``spare_eco_timing.tcl``
+     - that wiring written into the edited database, antennas checked,
+       timing and electrical check on extracted wires
+     - ``6_final.odb``
+   * - ``eco-gds``, ``eco-views``
+     - ``finish.tcl``, ``views.tcl``
+     - GDS and hand-off views, as for the base
+     - ``6_final.gds``, ``views/``
+   * - ``eco-masks``
+     - ``scripts/mask_diff.py``
+     - GDS layers by which the change differs from the base
+     - ``reports/mask_diff.txt``
+
 The scripts of the own stages are in ``flow/scripts``. Every stage after the
 power grid opens its database with the timing views of both corners, the
 functional constraints and the wire model of the platform, and restricts

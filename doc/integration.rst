@@ -570,3 +570,102 @@ The table below gives each island's centre on the final layout of the
 release run and its region of the floorplan.
 
 .. include:: integration_spares.inc
+
+14. Transmit mute change
+========================
+
+Release 1.4 adds ``MUTE`` (``CONTROL[6]``) in metal alone on release 1.3's
+layout (specification section 13). Its hand-off views are built by ``make
+eco-views`` into the ``views`` folder of ``build/percale_cfr_mute``, with
+the same names as the base's.
+
+14.1 Register map and DAC interface
+-----------------------------------
+
+``CONTROL`` gains bit 6, ``MUTE``, read-write and cleared by ``rst_n``, and
+its reserved bits are [31:7] (interface specification, section 3.1). While
+``MUTE`` is 1 every ``dac_valid`` strobe carries ``dac_data`` = 0, with the
+strobe cadence and the latency unchanged, and clearing it resumes the
+composite that an unmuted block sends at that strobe (interface
+specification, sections 1 and 3.3). The first muted, or first unmuted,
+strobe comes at the latest with the first strobe after the write's
+response.
+
+14.2 Scan chains
+----------------
+
+The ``MUTE`` flip-flop is the spare ``spare_109_flop``. It joins chain 5
+between ``u_regs/control[3]`` and ``u_regs/control[1]``, so chain 5 has 760
+flip-flops and the others keep their lengths (section 8). The chain report
+of the change, ``reports/scan_chains.txt`` in its folder, lists it in that
+place, and the scan shift simulation passes on all nine chains of the
+change's final database.
+
+14.3 Spares after the change
+----------------------------
+
+The change uses seven spares, listed below. The spare check reads the
+change's database in its after-change mode, lists them, and gives the reach
+of each function over the spares still free.
+
+.. list-table:: Spares used by the change
+   :header-rows: 1
+
+   * - Spare
+     - Island
+     - Use
+   * - ``spare_109_flop``
+     - 109
+     - ``MUTE`` register
+   * - ``spare_109_mux2``
+     - 109
+     - hold mux of ``MUTE``
+   * - ``spare_109_buf``
+     - 109
+     - ``MUTE`` toward the output registers
+   * - ``spare_118_nor2``, ``spare_118_nand2``, ``spare_118_mux2``
+     - 118
+     - read term of ``CONTROL[6]``
+   * - ``spare_144_mux2``
+     - 144
+     - strobe under mute
+
+Each island holds one spare of each function, so a used spare leaves a
+hole in the reach of its function around its island. The table below gives
+the reach left for the next change, measured on the change's final
+database.
+
+.. list-table:: Reach of the free spares after the change
+   :header-rows: 1
+
+   * - Function
+     - Largest distance
+     - Logic cells beyond 150 um
+   * - ``inv``, ``aoi21``, ``oai21``, ``xor2``
+     - 124.5 to 126.2 um
+     - none
+   * - ``nand2``
+     - 183.0 um
+     - 141, round island 118
+   * - ``nor2``
+     - 183.0 um
+     - 129, round island 118
+   * - ``buf``
+     - 189.2 um
+     - 551, round island 109
+   * - ``flop``
+     - 190.7 um
+     - 608, round island 109
+   * - ``mux2``
+     - 238.3 um
+     - 1,788, round islands 109, 118 and 144
+
+14.4 Views that change
+----------------------
+
+The abstract (LEF) is release 1.3's: ``make eco-check-views`` compares the
+two files and finds them equal. The timing models, both netlists, the
+parasitics and the constraints views are the change's own, and ``make
+eco-check-views`` checks each against the others as for the base (section
+12). The GDS differs from release 1.3's on mcon, met1, via, met2, via2 and
+met3 only.
