@@ -264,7 +264,8 @@ It runs the check that the reusable flow names nothing of the block, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow from synthesis through placement, the early sign-off of
 the placed database, the model's own checks, the four-state reset
 simulation, the floorplan check, the scan shift simulation and the spare
-check of the placed database. `make spare-faults` shows the spare check
+check of the placed database, and then the lock, design and bench checks of
+the transmit mute change on its patched sources (`make ci-eco`). `make spare-faults` shows the spare check
 failing on a copy of the placed database without one island. `make gds` builds the layout (its last stage, `make eco`, repairs
 what extraction still finds on the routed database, SRAM output nets
 included), `make views` the hand-off views (GDS,
@@ -277,6 +278,20 @@ checks on the final layout and the whole sign-off. `make rc-figures` gives
 the RC fit, the RC correlation and the stage drift. `make clock-breakdown`
 gives the clock trees' buffers, wire, capacitance and power by level on the
 signed layout, and `make signoff` runs it at its end.
+
+The transmit mute change of release 1.4 is built on the final database by
+its own targets (specification section 13, flow datasheet section 2):
+`make eco-sources` and `make eco-synth` apply its patches to a copy and
+synthesize it, `make eco-gds` maps its gate list onto spares and routes it
+below the held layers, `make eco-views` and `make eco-check-views` build
+and check its views, `make eco-masks` reports the GDS layers that it
+changes, and `make eco-own-checks` runs the project's own checks on it.
+`make signoff` builds the base and the change and runs both sign-off
+configurations side by side. `make eco-mask-faults` shows the mask report
+failing on a copy of the base's GDS with one cell moved.
+
+A release is rebuilt from its commit: `git checkout COMMIT` in a clean
+clone, then `make signoff` (or `make gds` for the layout alone).
 
 The project needs these tools on the path: the `signoff` command (the
 project's sign-off), OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
@@ -293,6 +308,7 @@ Python 3 with NumPy, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `flow/platform/`, `flow/scripts/` | technology set-up and stage scripts, reused by any sky130 block |
 | `scripts/` | the project's own checks and figures, reused by any sky130 block |
 | `tests/` | generated stimulus and expected data (`cases/`), the reset simulation and the bench at other generator counts |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | patches and gate list of each metal-only change |
+| `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
