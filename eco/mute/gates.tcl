@@ -25,12 +25,19 @@ spare_gate mute_register flop {
   Q       mute
 } {u_regs/control[1]$_DFFE_PN0P_ u_regs/control[3]$_DFFE_PN0P_}
 
+# Write data bit 6 comes from a weak flip-flop 160 um away, so a buffer
+# beside that flip-flop drives it to the mux.
 spare_gate mute_hold mux2 {
   A0 mute
-  A1 count_wdata[6]
+  A1 write_data_6
   S  u_regs/_0338_
   X  mute_next
 } {u_regs/control[1]$_DFFE_PN0P_ u_regs/_1703_}
+
+spare_gate write_data_driver buf {
+  A count_wdata[6]
+  X write_data_6
+} {u_regs/tbl_wdata[6]$_SDFFE_PN0P_}
 
 reconnect {u_regs/control[1]$_DFFE_PN0P_} SCD mute
 
@@ -46,16 +53,22 @@ spare_gate mute_driver buf {
 
 # Bit 6 of the read data takes decode AND is_control AND MUTE ahead of the
 # write-response zeroing (_2259_) and the finish enable of the response
-# register. _1189_ is decode inverted and _0337_ is is_control inverted.
+# register. _1189_ is decode inverted and _1176_ is is_control; an
+# inverter beside the driver of _1176_ inverts it, so that net stays short.
+spare_gate mute_control_select inv {
+  A u_regs/_1176_
+  Y control_select_n
+} {u_regs/_1373_}
+
 spare_gate mute_read_select nor2 {
   A u_regs/_1189_
-  B u_regs/_0337_
+  B control_select_n
   Y mute_read_select
 } {u_regs/_2259_ u_regs/_2258_}
 
 spare_gate mute_read_term nand2 {
   A mute_read_select
-  B mute
+  B mute_buffered
   Y mute_read_keep
 } {u_regs/_2259_ u_regs/_2258_}
 
@@ -78,9 +91,15 @@ reconnect u_regs/_2259_ B mute_read_data
 # u_dac/place38007 behind it). The mux turns the input of place38008 into
 # the strobe AND NOT MUTE, A1 staying on the tie, so a strobe under mute
 # loads 0 into all 32 bits and dac_data changes only at strobes.
+# The mute crosses 600 um to the output registers, with a buffer halfway.
+spare_gate mute_repeater buf {
+  A mute_buffered
+  X mute_far
+} {spare_109_buf place38008}
+
 spare_gate mute_strobe_gate mux2 {
   A0 net38008
-  S  mute_buffered
+  S  mute_far
   X  dac_strobe
 } {place38008}
 

@@ -66,9 +66,25 @@ foreach gate $gates {
   report_checks -through [get_pins $gate/*] -path_delay min -corner ff \
     -format end -no_line_splits >> $report
 }
-set violators [report_check_types -max_slew -max_capacitance -max_fanout -violators]
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-set count [regexp -all -line {VIOLATED} $violators]
+set violators_file $eco_dir/${tag}_violators.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $violators_file
+set input [open $violators_file]
+set violators [read $input]
+close $input
+set output [open $report a]
+puts $output $violators
+close $output
+# SRAM pins are held to the constraints' limit by sign-off, in place of
+# their own 0.04 ns, so the SRAM address and mask pins are left out here.
+set count 0
+foreach line [split $violators "\n"] {
+  if {[string match *VIOLATED* $line] && ![string match */u_ram/* $line]} {
+    incr count
+  }
+}
 puts [format "eco timing (%s, %s wiring): setup ss %.3f ns, hold ff %.3f ns, %d slew, capacitance or fanout violations" \
   $tag $wiring $setup $hold $count]
 puts "eco timing report $report"
+if {$count > 0 || $setup < 0 || $hold < 0} {
+  error "the change misses timing or electrical limits ($report)"
+}
