@@ -74,13 +74,22 @@ close $input
 set output [open $report a]
 puts $output $violators
 close $output
-# SRAM pins are held to the constraints' limit by sign-off, in place of
-# their own 0.04 ns, so the SRAM address and mask pins are left out here.
+# Macro pins are held to the constraints' limit by sign-off, in place of
+# their own (0.04 ns on the SRAMs), so they are left out here.
 set count 0
+set block [ord::get_db_block]
 foreach line [split $violators "\n"] {
-  if {[string match *VIOLATED* $line] && ![string match */u_ram/* $line]} {
-    incr count
+  if {![regexp {^(\S+)/[^/\s]+\s.*VIOLATED} $line -> instance_name]} {
+    continue
   }
+  set instance [$block findInst $instance_name]
+  if {$instance eq "NULL"} {
+    set instance [$block findInst [string map {[ \\[ ] \\]} $instance_name]]
+  }
+  if {$instance ne "NULL" && [[$instance getMaster] isBlock]} {
+    continue
+  }
+  incr count
 }
 puts [format "eco timing (%s, %s wiring): setup ss %.3f ns, hold ff %.3f ns, %d slew, capacitance or fanout violations" \
   $tag $wiring $setup $hold $count]
