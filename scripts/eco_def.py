@@ -391,8 +391,9 @@ def read_nets_file(path):
             kept = [tuple(int(value) for value in tcl_list(box)) for box in tcl_list(words[3])]
             trims[words[1]] = (lost, kept)
         elif words[0] == "keep":
-            name, x, y, via = words[1:5]
-            vias.setdefault(name, []).append(("li1", [("point", int(x), int(y), None), ("via", via)]))
+            name = words[1]
+            x, y, x1, y1, x2, y2 = (int(value) for value in words[2:8])
+            vias.setdefault(name, []).append(("li1", [("point", x, y, None), ("rect", x1, y1, x2, y2)]))
         else:
             raise SystemExit("eco_def: unread line in the net list: %s" % line)
     return route, trims, vias

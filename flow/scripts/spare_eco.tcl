@@ -256,9 +256,10 @@ proc wire_layers {net} {
   return [dict keys $layers]
 }
 
-# A pin via whose li1 pad reaches out of its pin is kept, on the net that
-# the pin now belongs to, since the li1 mask would lose that part with it.
-# The router puts its own pin vias inside the pins.
+# The li1 pad of a pin via that reaches out of its pin is kept as a li1
+# patch, on the net that the pin now belongs to, since the li1 mask would
+# lose that part with the via. The via's mcon and met1 go, and the router
+# puts its own pin vias inside the pins.
 proc li1_pads {iterm} {
   set pads {}
   foreach geometry [$iterm getGeometries] {
@@ -317,7 +318,8 @@ proc overhanging_vias {net iterms} {
           }
         }
         if {$touches && !$inside} {
-          lappend kept [list [[$iterm getNet] getName] $x $y [$via getName]]
+          lappend kept [list [[$iterm getNet] getName] $x $y \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
@@ -350,7 +352,7 @@ foreach name [lsort [dict keys [dict merge $gained $lost]]] {
   }
   lappend kept_vias {*}[overhanging_vias $net $iterms]
 }
-puts "eco: [llength $kept_vias] pin vias kept for their li1 pads"
+puts "eco: [llength $kept_vias] li1 pads of pin vias kept"
 
 set route_nets {}
 set trim_nets  {}
