@@ -5,7 +5,8 @@
 # spare_gate NAME FUNCTION {PIN NET ...} {NEAR ...} takes the free spare of
 # the function nearest to the centre of the NEAR instances. Pins left out
 # stay on the island's tie net. reconnect INSTANCE PIN NET moves one pin of
-# the base netlist. Nets that the base lacks are created.
+# the base netlist, and reroute NET routes a net of the base again to make
+# room. Nets that the base lacks are created.
 
 # ----------------------------------------------------------------------------
 # MUTE register
@@ -53,12 +54,14 @@ spare_gate mute_driver buf {
 
 # Bit 6 of the read data takes decode AND is_control AND MUTE ahead of the
 # write-response zeroing (_2259_) and the finish enable of the response
-# register. _1189_ is decode inverted and _1176_ is is_control; an
-# inverter beside the driver of _1176_ inverts it, so that net stays short.
+# register. _1189_ is decode inverted, and is_control is taken from its
+# buffered copy net30665 and inverted by a spare beside that buffer, so
+# that net stays short. Routing is_control itself (_1176_) again left two
+# spacing faults beside its driver, whose neighbour has met4.
 spare_gate mute_control_select inv {
-  A u_regs/_1176_
+  A u_regs/net30665
   Y control_select_n
-} {u_regs/_1373_}
+} {u_regs/place30666}
 
 spare_gate mute_read_select nor2 {
   A u_regs/_1189_

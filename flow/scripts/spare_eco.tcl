@@ -117,6 +117,11 @@ proc reconnect {instance pin net} {
   lappend ::reconnects [list $instance $pin $net]
 }
 
+set reroutes {}
+proc reroute {net} {
+  lappend ::reroutes $net
+}
+
 source $gate_list
 
 # ----------------------------------------------------------------------------
@@ -338,6 +343,15 @@ foreach net [$block getNets] {
   if {[regexp "^(${spare_prefix}_\\d+)_lo\\d+\$" [$net getName]  -> island] && [dict exists $islands $island]} {
     dict set gained [$net getName] 1
   }
+}
+
+# Nets routed again to make room for the change's own
+foreach name $reroutes {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    error "reroute: no net $name in the base"
+  }
+  dict set gained [$net getName] 1
 }
 
 set kept_vias {}
