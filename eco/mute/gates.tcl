@@ -108,16 +108,22 @@ spare_gate mute_strobe_gate mux2 {
 
 reconnect place38008 A dac_strobe
 
-# Loads of those nets that must see every strobe move to net38008 ahead of
-# the mux: dac_valid, the second stage's pulse generators and the hold
-# half's inverter. Each is the end of a branch of net38007, whose wiring
-# holds met4 and is therefore trimmed, not routed again.
-reconnect {u_dac/dac_valid$_DFF_PN0_}                  D net38008
-reconnect {u_cfr2/g_generator[1].u_generator/_7148_}  C net38008
-reconnect {u_cfr2/g_generator[1].u_generator/_6820_}  C net38008
-reconnect {u_cfr2/g_generator[1].u_generator/_6261_}  A net38008
-reconnect {u_cfr2/g_generator[1].u_generator/_6256_}  A net38008
-reconnect {u_cfr2/g_generator[0].u_generator/_6787_}  B net38008
-reconnect {u_cfr2/g_generator[0].u_generator/_6445_}  C net38008
-reconnect {u_cfr2/g_generator[0].u_generator/_5871_}  A net38008
-reconnect u_dac/_105_                                 A net38008
+# Loads of those nets that must see every strobe move ahead of the mux, to
+# a spare buffer on net38008: dac_valid, the second stage's pulse
+# generators and the hold half's inverter. Each is the end of a branch of
+# net38007, whose wiring holds met4 and is therefore trimmed, not routed
+# again. Without the buffer, net38008 reached 0.509 ns at ss.
+spare_gate strobe_driver buf {
+  A net38008
+  X dac_strobe_free
+} {u_dac/_105_ {u_dac/dac_valid$_DFF_PN0_}}
+
+reconnect {u_dac/dac_valid$_DFF_PN0_}                  D dac_strobe_free
+reconnect {u_cfr2/g_generator[1].u_generator/_7148_}  C dac_strobe_free
+reconnect {u_cfr2/g_generator[1].u_generator/_6820_}  C dac_strobe_free
+reconnect {u_cfr2/g_generator[1].u_generator/_6261_}  A dac_strobe_free
+reconnect {u_cfr2/g_generator[1].u_generator/_6256_}  A dac_strobe_free
+reconnect {u_cfr2/g_generator[0].u_generator/_6787_}  B dac_strobe_free
+reconnect {u_cfr2/g_generator[0].u_generator/_6445_}  C dac_strobe_free
+reconnect {u_cfr2/g_generator[0].u_generator/_5871_}  A dac_strobe_free
+reconnect u_dac/_105_                                 A dac_strobe_free

@@ -15,6 +15,23 @@ to met4 and the SRAMs; the met5 grid is hidden), made by
 `scripts/layout_picture.tcl`. The spare islands of the same layout are
 marked in `runs/reports/r20_spares.png`.
 
+## Release 1.4 (in progress)
+
+Release 1.4 adds a transmit mute, `CONTROL[6]` (`MUTE`), which sends zeros
+to the DAC interface while the datapath runs on (interface specification,
+sections 1, 3.1 and 3.3). It is built in metal alone on release 1.3's
+layout from ten of its spares (specification section 13, run record
+`runs/r21_mute.rst`). Release 1.3's RTL, testbench, model and flow stay as
+they are, so `make` still builds release 1.3's database, and the change is
+a gate list in `eco/mute` that the ECO stage maps onto that database, with
+its RTL, model and testbench changes as patches applied to a copy. Its own
+sign-off configuration, `signoff/percale_cfr_mute.toml`, has the same
+locked limits and a `[frozen]` table. The masks that change are mcon, met1,
+via, met2, via2 and met3; every layer below mcon, and via3, met4, via4 and
+met5, are release 1.3's.
+
+RESULTS_14
+
 ## Release 1.3
 
 Release 1.3 designs spare cells into the layout, so that a functional
