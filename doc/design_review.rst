@@ -495,3 +495,26 @@ case, its severity, the fix and the run or test that covers it.
      - moderate
      - Superseded by the mux ahead of the existing enable buffers (E6).
      - the change's electrical check before routing
+   * - E10
+     - The first sign-off of the change (run d21) failed its electrical
+       check on four nets: ``is_control`` inverted, from a ``clkinv_1``
+       170 um to its new load (0.89 ns at ss), the MUTE flop's output to
+       the read term (0.85 ns), write data bit 6 (0.71 ns) and the buffered
+       MUTE at the strobe mux 600 um away (0.64 ns). The stage's own check
+       had read no violation, since it counted the text that the report
+       command returned, which is empty.
+     - serious
+     - Every new load of a weak or distant driver is buffered or taken
+       from a stronger copy (section 13.3), and the stage's check reads
+       its report file and stops the stage on a miss (seen to fail on
+       trial e1's edited database with 48 violations).
+     - the stage's checks before and after routing; run d22
+   * - E11
+     - Old pin vias kept whole for their li1 pads broke min area, mcon
+       spacing and met1 spacing, and one shorted the scan enable to write
+       data bit 6, since the routing session did not see them (run d21:
+       routing, DRC and LVS failed).
+     - serious
+     - Only the li1 pad of such a via is kept, as a li1 patch; its mcon
+       and met1 go.
+     - the mask report's li1 row; routing, DRC and LVS of run d22
