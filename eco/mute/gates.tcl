@@ -118,6 +118,10 @@ spare_gate strobe_driver buf {
   X dac_strobe_free
 } {u_dac/_105_ {u_dac/dac_valid$_DFF_PN0_}}
 
+# The buffer's output pin lies under the wiring of u_cfr2/pulse_q[6]
+# (met1 and met2 only), which the router could not clear while it was held.
+reroute {u_cfr2/pulse_q[6]}
+
 reconnect {u_dac/dac_valid$_DFF_PN0_}                  D dac_strobe_free
 reconnect {u_cfr2/g_generator[1].u_generator/_7148_}  C dac_strobe_free
 reconnect {u_cfr2/g_generator[1].u_generator/_6820_}  C dac_strobe_free
