@@ -13,8 +13,9 @@
 # ----------------------------------------------------------------------------
 
 # The bank's gated clock opens for every bank write, so the register holds
-# through its own mux unless the CONTROL write select is high, as
-# control[5:0] do. It takes the scan link from control[3] to control[1].
+# unless the CONTROL write select (_0338_) is high, as control[5:0] do,
+# through a21oi(write data inverted AND select, NOR(Q, select)) as they
+# are built. It takes the scan link from control[3] to control[1].
 # net34160 is the island's nearest buffer of the synchronized reset that
 # clears control[5:0].
 spare_gate mute_register flop {
@@ -26,18 +27,24 @@ spare_gate mute_register flop {
   Q       mute
 } {u_regs/control[1]$_DFFE_PN0P_ u_regs/control[3]$_DFFE_PN0P_}
 
-# Write data bit 6 comes from a weak flip-flop 160 um away, so a buffer
-# beside that flip-flop drives it to the mux.
-spare_gate mute_hold mux2 {
-  A0 mute
-  A1 write_data_6
-  S  u_regs/_0338_
-  X  mute_next
+spare_gate mute_hold_keep nor2 {
+  A mute
+  B u_regs/_0338_
+  Y mute_keep
 } {u_regs/control[1]$_DFFE_PN0P_ u_regs/_1703_}
 
-spare_gate write_data_driver buf {
+spare_gate mute_hold aoi21 {
+  A1 write_data_6_n
+  A2 u_regs/_0338_
+  B1 mute_keep
+  Y  mute_next
+} {u_regs/control[1]$_DFFE_PN0P_ u_regs/_1703_}
+
+# Write data bit 6 comes from a weak flip-flop 160 um away, so an inverter
+# beside that flip-flop drives it to the hold gate.
+spare_gate write_data_driver inv {
   A count_wdata[6]
-  X write_data_6
+  Y write_data_6_n
 } {u_regs/tbl_wdata[6]$_SDFFE_PN0P_}
 
 reconnect {u_regs/control[1]$_DFFE_PN0P_} SCD mute
@@ -54,32 +61,34 @@ spare_gate mute_driver buf {
 
 # Bit 6 of the read data takes decode AND is_control AND MUTE ahead of the
 # write-response zeroing (_2259_) and the finish enable of the response
-# register. _1189_ is decode inverted, and is_control is taken from its
-# buffered copy net30665 and inverted by a spare beside that buffer, so
-# that net stays short. Routing is_control itself (_1176_) again left two
-# spacing faults beside its driver, whose neighbour has met4.
-spare_gate mute_control_select inv {
-  A u_regs/net30665
-  Y control_select_n
+# register. _1189_ is decode inverted. is_control is taken from its
+# buffered copy net30665 by the A0 input of a spare mux, whose S and A1
+# stay on the tie, so that the weak buffer sees the smallest load. An
+# inverter there reached 0.503 ns at ss, and routing is_control itself
+# (_1176_) again left two spacing faults beside its driver.
+spare_gate mute_control_select mux2 {
+  A0 u_regs/net30665
+  X  control_select
+} {u_regs/place30666}
+
+# The mux's output is weak too, so the NAND with MUTE stands beside it.
+spare_gate mute_read_term nand2 {
+  A control_select
+  B mute_buffered
+  Y mute_control_n
 } {u_regs/place30666}
 
 spare_gate mute_read_select nor2 {
   A u_regs/_1189_
-  B control_select_n
-  Y mute_read_select
+  B mute_control_n
+  Y mute_read_term
 } {u_regs/_2259_ u_regs/_2258_}
 
-spare_gate mute_read_term nand2 {
-  A mute_read_select
-  B mute_buffered
-  Y mute_read_keep
-} {u_regs/_2259_ u_regs/_2258_}
-
-# A0 stays on the tie, so the mux passes the inverted read data while the
+# A1 stays on the tie, so the mux passes the inverted read data while the
 # term is low and drives 0 (bit 6 reads 1) while it is high.
 spare_gate mute_read_data mux2 {
-  A1 u_regs/_0849_
-  S  mute_read_keep
+  A0 u_regs/_0849_
+  S  mute_read_term
   X  mute_read_data
 } {u_regs/_2259_ u_regs/_2258_}
 

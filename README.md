@@ -30,7 +30,39 @@ locked limits and a `[frozen]` table. The masks that change are mcon, met1,
 via, met2, via2 and met3; every layer below mcon, and via3, met4, via4 and
 met5, are release 1.3's.
 
-RESULTS_14
+Release 1.4 is not finished. What was run and measured:
+
+- The base was rebuilt from the frozen sources at `HEAD` into an empty
+  build folder: every stage result from synthesis to the final database
+  equals r20's byte for byte, and the GDS is the same layout (run record
+  r21, section 2). On that rebuild, the base configuration gives
+  **SIGNOFF PASS** (29 checks, the record check against r20's figures
+  included; run d21 at commit `f80d342`).
+- The change was built on that base by `make` (runs d21 and d22). Its
+  first sign-off (d21) failed electrical, routing, DRC and LVS, which
+  findings E10 and E11 of the design review give with their fixes. RESULT_D22
+- The gate list as it stands (twelve spares) passes the stage's own
+  checks on release 1.3's database (trial e11): equivalence with the
+  patched RTL's synthesis, routing with no violation, no held mask
+  changed, and no slew, capacitance or fanout miss on its extraction. It
+  has not been signed off.
+- Not yet made: the release run (one `make signoff --record` from a fresh
+  clone into an empty build folder, and `signoff run --release` on both
+  configurations), and with it the change's row in `runs/signoff.csv`.
+
+| Target of release 1.4 | Required | Measured | Run |
+|---|---|---|---|
+| Base rebuilt from its sources | equal to r20 below mcon | every stage database equal to r20's byte for byte, GDS the same layout | b14 |
+| Base configuration | SIGNOFF PASS with its record | PASS, 29 checks, record 19 of 19 | d21 |
+| Change configuration | SIGNOFF PASS | D22_VERDICT | d22 |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | d21, D22_FROZEN |
+| Nets rerouted | the patch's nets | D22_NETS | d22 |
+| Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | d22 |
+| Setup at ss / hold at ff, both modes | slack >= 0 | D22_SLACK | d22 |
+| Clock group / block power on the workload at tt | at most 12.0 / 103.0 mW | D22_POWER | d22 |
+| Static IR drop | within 3% | D22_IR | d22 |
+| Scan chains | the new register on a chain, shift passes | chain 5 of 760 with the MUTE flop, shift passes on all nine | d22 |
+| Abstract | equal to release 1.3's | equal (`make eco-check-views`) | d22 |
 
 ## Release 1.3
 
