@@ -604,7 +604,7 @@ change's final database.
 14.3 Spares after the change
 ----------------------------
 
-The change uses seven spares, listed below. The spare check reads the
+The change uses twelve spares, listed below. The spare check reads the
 change's database in its after-change mode, lists them, and gives the reach
 of each function over the spares still free.
 
@@ -617,23 +617,32 @@ of each function over the spares still free.
    * - ``spare_109_flop``
      - 109
      - ``MUTE`` register
-   * - ``spare_109_mux2``
+   * - ``spare_109_nor2``, ``spare_109_aoi21``
      - 109
-     - hold mux of ``MUTE``
+     - hold of ``MUTE``
    * - ``spare_109_buf``
      - 109
-     - ``MUTE`` toward the output registers
-   * - ``spare_118_nor2``, ``spare_118_nand2``, ``spare_118_mux2``
+     - ``MUTE`` toward the read term and the output registers
+   * - ``spare_109_mux2``, ``spare_109_nand2``
+     - 109
+     - ``is_control`` taken from its buffer, and ANDed with ``MUTE``
+   * - ``spare_118_inv``
+     - 118
+     - write data bit 6, inverted
+   * - ``spare_118_nor2``, ``spare_118_mux2``
      - 118
      - read term of ``CONTROL[6]``
-   * - ``spare_144_mux2``
+   * - ``spare_123_buf``
+     - 123
+     - ``MUTE`` halfway to the output registers
+   * - ``spare_144_mux2``, ``spare_144_buf``
      - 144
-     - strobe under mute
+     - strobe under mute, and the strobe for its other loads
 
 Each island holds one spare of each function, so a used spare leaves a
 hole in the reach of its function around its island. The table below gives
-the reach left for the next change, measured on the change's final
-database.
+the reach left for the next change, measured on the change's final database
+of trial e11 (run record r21).
 
 .. list-table:: Reach of the free spares after the change
    :header-rows: 1
@@ -641,24 +650,30 @@ database.
    * - Function
      - Largest distance
      - Logic cells beyond 150 um
-   * - ``inv``, ``aoi21``, ``oai21``, ``xor2``
-     - 124.5 to 126.2 um
+   * - ``oai21``, ``xor2``
+     - 125.2 and 126.2 um
      - none
-   * - ``nand2``
-     - 183.0 um
+   * - ``inv``
+     - 181.6 um
      - 141, round island 118
+   * - ``nand2``
+     - 190.8 um
+     - 570, round island 109
    * - ``nor2``
-     - 183.0 um
-     - 129, round island 118
-   * - ``buf``
-     - 189.2 um
-     - 551, round island 109
+     - 190.8 um
+     - 816, round islands 109 and 118
+   * - ``aoi21``
+     - 189.8 um
+     - 573, round island 109
    * - ``flop``
      - 190.7 um
-     - 608, round island 109
+     - 610, round island 109
    * - ``mux2``
      - 238.3 um
-     - 1,788, round islands 109, 118 and 144
+     - 1,789, round islands 109, 118 and 144
+   * - ``buf``
+     - 236.6 um
+     - 1,832, round islands 109, 123 and 144
 
 14.4 Views that change
 ----------------------
