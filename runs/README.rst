@@ -220,6 +220,33 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 657,304 signed
+   * - b14
+     - bf8eae4
+     - release 1.3 rebuilt with ``make gds`` from a fresh clone into an empty build folder; every stage result equal to r20's
+     - as r20
+     - as r20
+     - as r20
+     - as r20
+     - as r20
+     - 657,304
+   * - d21
+     - f80d342
+     - development run of 1.4 on b14's build: base sign-off (SIGNOFF PASS with its record), the change's stage and sign-off (SIGNOFF FAIL: electrical, routing, DRC, LVS, record)
+     - +0.312 extracted
+     - 0
+     - +0.024 extracted
+     - 0
+     - 2 sites (change)
+     - 657,304 signed
+   * - d22
+     - 1a29455
+     - development run of 1.4: the change built again and signed off (D22_ROW)
+     - +0.312 extracted
+     - 0
+     - D22_HOLD
+     - 0
+     - D22_DRC
+     - 657,304
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
@@ -228,7 +255,8 @@ views in ``r13_views.rst``; r14, the release run of 1.1, in
 ``r14_release.rst``; r15, the release run of 1.2's first clock tree, which
 failed sign-off, in ``r15_clock_power.rst``; r16 and r17, the release runs
 of its second clock tree, in ``r16_release.rst``; the trials t29 and t30
-and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; b14, d21,
+d22 and the trials e1 to e11 of release 1.4 in ``r21_mute.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt`` and ``reports/r20_stages.txt``, worst paths by
 mode and corner in ``reports/r11_worst_paths.txt``,
 ``reports/r13_worst_paths.txt``, ``reports/r17_worst_paths.txt`` and

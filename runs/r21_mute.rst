@@ -109,9 +109,100 @@ database. The table below gives what each found and what followed.
        (finding E8)
      - tie nets of used islands routed again
    * - e7
-     - as the stage stands
+     - li1 patches of old pin vias kept whole as vias
      - 0 violations; mask report passes (mcon to met3 changed, every other
-       layer equal); with the stage's own extraction, setup +0.312 ns at
-       ss and hold +0.054 ns at ff, no slew, capacitance or fanout
-       violation
+       layer equal); setup +0.312 ns at ss and hold +0.054 ns at ff on the
+       stage's extraction, whose violation count was blind (finding E10)
+     - run d21 built this form
+   * - e8
+     - after d21: buffers on weak and distant new loads, ``is_control``
+       inverted beside its driver from ``_1176_``
+     - 2 spacing violations beside ``_1702_``, between ``_1176_`` routed
+       again and a held neighbour with met4
+     - ``is_control`` from its buffered copy net30665
+   * - e9
+     - as e8, with net30665 and an inverter at island 109
+     - 0 violations; 15 transition misses on the stage's extraction, up to
+       0.509 ns on net38008 and 0.503 ns on net30665
+     - a buffer for net38008's moved loads; run d22 built this form
+   * - e10
+     - net30665 taken by a mux A0 input with S tied, the hold as
+       ``control[0]`` is built
+     - 0 violations; 0.53 ns on the mux's output across 150 um
+     - the NAND beside the mux
+   * - e11
+     - the gate list as it stands (twelve spares)
+     - equivalence passes; 0 violations; mask report passes; setup
+       +0.312 ns at ss, hold +0.054 ns at ff and no slew, capacitance or
+       fanout violation on the stage's extraction
      - none
+
+4. Development runs d21 and d22
+===============================
+
+Run d21 was ``make -j 3 signoff`` at commit ``f80d342`` in a fresh clone
+whose build folder was the rebuilt base's (section 2). It built the base's
+views and own checks and the change's stage, views and own checks, and ran
+both configurations side by side (12:00 to 12:55, 7 cores each). Run d22
+built the change again at commit ``1a29455`` after the fixes of findings
+E10 and E11 (``make eco-own-checks eco-check-views``, then the change's
+sign-off on 13 cores). Its stage stopped on its own extracted check, which
+found net30665 at 0.503 ns; the merge was run again by hand and the run went
+on, so that the rest of the form could be signed off.
+
+.. list-table:: Sign-off of the development runs
+   :header-rows: 1
+
+   * - Configuration
+     - d21
+     - d22
+   * - ``percale_cfr`` (the base)
+     - **SIGNOFF PASS**, 29 checks, record 19 of 19 within 2% of r20's
+       figures; lock not applicable in that clone
+     - not run again
+   * - ``percale_cfr_mute`` (the change)
+     - SIGNOFF FAIL: electrical (4 nets, 0.64 to 0.89 ns), routing (kept
+       vias: min area, cut spacing, spacing, one short), DRC (the same
+       places), LVS (the same short), record (no row yet)
+     - D22_VERDICT_LONG
+
+The change's own checks passed on both runs: the scan shift simulation on
+all nine chains, with chain 5 at 760 flip-flops and a shift latency of 760
+cycles; the floorplan and scan check, which counts the used spare
+flip-flop as a register (174 spare flip-flops, 1 in use); the spare check
+in its after-change mode; the four-state reset simulation; the cell list
+and the clock figures. ``make eco-check-views`` passed on d22: the
+abstract equals release 1.3's, and the timing models agree with the
+netlist and parasitics within 5 ps at tt and 3 ps at ff.
+
+The ``[frozen]`` check passed on both with no cell added, removed, resized
+or moved, and no change on via3, met4, via4 or met5; the clock tree's one
+change is the MUTE flip-flop, listed under ``except``. d21 routed 25 nets
+again and d22 D22_NETS.
+
+5. Mask report
+==============
+
+``make eco-masks`` compares the change's GDS with the base's by layer
+(``scripts/mask_diff.py``); ``runs/reports/r21_mask_diff.txt`` is d22's
+report. Only mcon, met1, via, met2, via2 and met3 differ. Every layer below
+mcon, li1 included, and via3, met4, via4 and met5 are equal, and the
+report passes. ``make eco-mask-faults`` moves one cell in a copy of the
+base's GDS; the report then failed on 18 held layers, as it should. Trial e5
+showed the report failing on li1 (0.020 um2 in 5 places) before the pin
+vias were held inside their pins.
+
+6. Open
+=======
+
+- The release run has not been made: one ``make signoff --record`` from a
+  fresh clone into an empty build folder, which builds the base and the
+  change and signs both off, and then ``signoff run --release`` on both
+  configurations. The change's row in ``runs/signoff.csv`` comes with it.
+- The gate list as it stands (twelve spares, trial e11) has passed the
+  stage's checks but not sign-off; d22 signed off the form before it,
+  which missed the transition limit on net30665 by 5 ps.
+- The patched testbench (``eco/mute/tb.patch``) is to be reviewed with the
+  job's end, as the lock keeps release 1.3's.
+- The RC correlation and the ``clk`` skew at ss stay on the pending list,
+  as for release 1.3.
