@@ -64,6 +64,12 @@ Release 1.4 is not finished. What was run and measured:
 | Scan chains | the new register on a chain, shift passes | chain 5 of 760 with the MUTE flop, shift passes on all nine | d22 |
 | Abstract | equal to release 1.3's | equal (`make eco-check-views`) | d22 |
 
+The change's spares and nets on d22's layout are marked in
+`runs/reports/r21_change.png`, its paths through each new gate are in
+`runs/reports/r21_change_paths.txt` (the new scan link into
+`u_regs/control[1]` holds by +0.31 ns at ff), and its mask report is
+`runs/reports/r21_mask_diff.txt`.
+
 ## Release 1.3
 
 Release 1.3 designs spare cells into the layout, so that a functional
