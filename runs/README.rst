@@ -240,12 +240,12 @@ without the SRAMs.
      - 657,304 signed
    * - d22
      - 1a29455
-     - development run of 1.4: the change built again and signed off (D22_ROW)
+     - development run of 1.4: the change built again and signed off (SIGNOFF FAIL: electrical, 0.505 ns on one net, and record; 28 checks passed)
      - +0.312 extracted
      - 0
-     - D22_HOLD
+     - +0.024 extracted
      - 0
-     - D22_DRC
+     - 0 (sign-off)
      - 657,304
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the

@@ -164,7 +164,10 @@ on, so that the rest of the form could be signed off.
      - SIGNOFF FAIL: electrical (4 nets, 0.64 to 0.89 ns), routing (kept
        vias: min area, cut spacing, spacing, one short), DRC (the same
        places), LVS (the same short), record (no row yet)
-     - D22_VERDICT_LONG
+     - SIGNOFF FAIL: electrical (net30665 at 0.505 ns against 0.5 ns at
+       ss, both modes) and record (no row); 28 checks passed, DRC, LVS,
+       routing, antenna, frozen, equiv, rtl, gatesim, timing, power and
+       IR among them
 
 The change's own checks passed on both runs: the scan shift simulation on
 all nine chains, with chain 5 at 760 flip-flops and a shift latency of 760
@@ -178,7 +181,11 @@ netlist and parasitics within 5 ps at tt and 3 ps at ff.
 The ``[frozen]`` check passed on both with no cell added, removed, resized
 or moved, and no change on via3, met4, via4 or met5; the clock tree's one
 change is the MUTE flip-flop, listed under ``except``. d21 routed 25 nets
-again and d22 D22_NETS.
+again and d22 32: its 29 nets to route, two trimmed, and one routed again
+to make room. On d22, setup is +0.312 ns at ss and hold +0.024 ns at ff
+in the functional mode (+4.068 and +0.024 ns in shift), the block power
+102.01 mW with 11.35 mW in the clock group, the static drop 0.27%, and DRC
+and the router's checker found no violation.
 
 5. Mask report
 ==============

@@ -40,7 +40,7 @@ Release 1.4 is not finished. What was run and measured:
   included; run d21 at commit `f80d342`).
 - The change was built on that base by `make` (runs d21 and d22). Its
   first sign-off (d21) failed electrical, routing, DRC and LVS, which
-  findings E10 and E11 of the design review give with their fixes. RESULT_D22
+  findings E10 and E11 of the design review give with their fixes. Run d22 (commit `1a29455`) built the change again with those fixes: its sign-off passed 28 checks, DRC, LVS, routing, antennas, frozen, equivalence, gate simulation and timing among them, and failed on electrical, where one net (`net30665`, `is_control`'s buffered copy) read 0.505 ns against 0.5 ns at ss, and on record, since the change has no row in `runs/signoff.csv` until a run with `--record`.
 - The gate list as it stands (twelve spares) passes the stage's own
   checks on release 1.3's database (trial e11): equivalence with the
   patched RTL's synthesis, routing with no violation, no held mask
@@ -54,13 +54,13 @@ Release 1.4 is not finished. What was run and measured:
 |---|---|---|---|
 | Base rebuilt from its sources | equal to r20 below mcon | every stage database equal to r20's byte for byte, GDS the same layout | b14 |
 | Base configuration | SIGNOFF PASS with its record | PASS, 29 checks, record 19 of 19 | d21 |
-| Change configuration | SIGNOFF PASS | D22_VERDICT | d22 |
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | d21, D22_FROZEN |
-| Nets rerouted | the patch's nets | D22_NETS | d22 |
+| Change configuration | SIGNOFF PASS | FAIL on electrical (0.505 ns on one net) and record (no row yet); 28 checks passed | d22 |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | d21, d22 |
+| Nets rerouted | the patch's nets | 32 (the change's 29 nets, tie nets of its islands and one net routed again to make room; specification 13.4) | d22 |
 | Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | d22 |
-| Setup at ss / hold at ff, both modes | slack >= 0 | D22_SLACK | d22 |
-| Clock group / block power on the workload at tt | at most 12.0 / 103.0 mW | D22_POWER | d22 |
-| Static IR drop | within 3% | D22_IR | d22 |
+| Setup at ss / hold at ff, both modes | slack >= 0 | +0.312 / +0.024 ns (func), +4.068 / +0.024 ns (shift); paths through the new gates at least +4.9 ns setup | d22 |
+| Clock group / block power on the workload at tt | at most 12.0 / 103.0 mW | 11.35 / 102.01 mW | d22 |
+| Static IR drop | within 3% | 0.27% | d22 |
 | Scan chains | the new register on a chain, shift passes | chain 5 of 760 with the MUTE flop, shift passes on all nine | d22 |
 | Abstract | equal to release 1.3's | equal (`make eco-check-views`) | d22 |
 
