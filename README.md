@@ -20,7 +20,7 @@ marked in `runs/reports/r20_spares.png`.
 Release 1.4 adds a transmit mute, `CONTROL[6]` (`MUTE`), which sends zeros
 to the DAC interface while the datapath runs on (interface specification,
 sections 1, 3.1 and 3.3). It is built in metal alone on release 1.3's
-layout from ten of its spares (specification section 13, run record
+layout from twelve of its spares (specification section 13, run record
 `runs/r21_mute.rst`). Release 1.3's RTL, testbench, model and flow stay as
 they are, so `make` still builds release 1.3's database, and the change is
 a gate list in `eco/mute` that the ECO stage maps onto that database, with
@@ -40,7 +40,13 @@ Release 1.4 is not finished. What was run and measured:
   included; run d21 at commit `f80d342`).
 - The change was built on that base by `make` (runs d21 and d22). Its
   first sign-off (d21) failed electrical, routing, DRC and LVS, which
-  findings E10 and E11 of the design review give with their fixes. Run d22 (commit `1a29455`) built the change again with those fixes: its sign-off passed 28 checks, DRC, LVS, routing, antennas, frozen, equivalence, gate simulation and timing among them, and failed on electrical, where one net (`net30665`, `is_control`'s buffered copy) read 0.505 ns against 0.5 ns at ss, and on record, since the change has no row in `runs/signoff.csv` until a run with `--record`.
+  findings E10 and E11 of the design review give with their fixes. Run
+  d22 (commit `1a29455`) built the change again with those fixes: its
+  sign-off passed 28 checks, DRC, LVS, routing, antennas, frozen,
+  equivalence, gate simulation and timing among them, and failed on
+  electrical, where one net (`net30665`, `is_control`'s buffered copy)
+  read 0.505 ns against 0.5 ns at ss, and on record, since the change has
+  no row in `runs/signoff.csv` until a run with `--record`.
 - The gate list as it stands (twelve spares) passes the stage's own
   checks on release 1.3's database (trial e11): equivalence with the
   patched RTL's synthesis, routing with no violation, no held mask
