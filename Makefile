@@ -304,6 +304,7 @@ clean:
 # RTL is synthesized with the frozen flow configuration.
 ECO_NAME      := mute
 ECO_DIR       := eco/$(ECO_NAME)
+ECO_CONFIG    := signoff/$(DESIGN)_$(ECO_NAME).toml
 ECO_BUILD     := build/eco_$(ECO_NAME)
 ECO_SOURCES   := $(ECO_BUILD)/src
 ECO_SYNTH     := $(ECO_BUILD)/synth
@@ -313,7 +314,7 @@ ECO_FROZEN    := $(shell git ls-files design.json rtl tb model tests sim)
 .PHONY: eco-sources eco-synth
 
 $(STAMPS)/eco_sources: FORCE
-	@$(STAMP) $@ scripts/eco_apply.sh $(wildcard $(ECO_DIR)/*) $(ECO_FROZEN)
+	@$(STAMP) $@ scripts/eco_apply.sh $(filter-out $(ECO_DIR)/mutants,$(wildcard $(ECO_DIR)/*)) $(ECO_FROZEN)
 
 # The copy's RTL is read by the shell when the stamp is made, after the copy
 $(STAMPS)/eco_synth: $(ECO_SOURCES)/design.json $(STAMPS)/platform FORCE
@@ -350,7 +351,8 @@ ECO_ENV       := ECO_RESULTS=$(ECO_RESULTS) RESULTS_DIR=$(ECO_RESULTS) ECO_HELD_
 ECO_SCRIPTS   := flow/scripts/spare_eco.tcl flow/scripts/spare_eco_timing.tcl flow/scripts/spare_eco_route.tcl \
                  flow/scripts/spare_eco_merge.tcl scripts/eco_def.py
 
-.PHONY: eco-stage eco-gds eco-views eco-check-views eco-own-checks eco-masks eco-mask-faults
+.PHONY: eco-stage eco-gds eco-views eco-check-views eco-own-checks eco-masks eco-mask-faults \
+        eco-mutants eco-mutant-faults
 
 $(STAMPS)/eco_stage: FORCE
 	@$(STAMP) $@ $(ECO_SCRIPTS) $(ECO_DIR)/gates.tcl $(SETTINGS)
@@ -424,6 +426,17 @@ eco-masks: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 # must fail it (not in CI)
 eco-mask-faults: $(RESULTS)/6_final.gds
 	scripts/mask_diff_fault.sh $(RESULTS)/6_final.gds build/mask_faults
+
+# Hand mutants of the change against its patched bench (not in CI). The
+# fault run expects the 16-cycle delay, which meets the bound, to be caught,
+# so it must fail.
+eco-mutants: eco-sources
+	scripts/eco_mutants.sh $(ECO_DIR) $(ECO_CONFIG)
+
+eco-mutant-faults: eco-sources
+	mkdir -p build/eco_$(ECO_NAME)
+	echo 'delay_16 caught' > build/eco_$(ECO_NAME)/expected_fault
+	! scripts/eco_mutants.sh $(ECO_DIR) $(ECO_CONFIG) build/eco_$(ECO_NAME)/expected_fault
 
 # Checks that the sign-off command does not make, on the change's layout
 eco-own-checks: eco-views eco-masks

@@ -406,8 +406,12 @@ and the run or test that covers it.
 
 The plan of the metal-only transmit mute (specification section 13) was
 reviewed before the change was built. Findings E1 to E5 are that review's.
-Findings E6 to E9 were found while the change was built. Each gives the
-case, its severity, the fix and the run or test that covers it.
+Findings E6 to E11 were found while the change was built, and E12 to E16
+by a review of the patched testbench at the end of the change, which read
+it against the specification and ran 14 hand mutants of the patched RTL
+(the first form of the mute test caught 12). Each gives the case, its
+severity, the fix and the run or test that covers it. The mutants named
+are those of ``eco/mute/mutants``.
 
 .. list-table:: Findings on the transmit mute change
    :header-rows: 1
@@ -518,3 +522,50 @@ case, its severity, the fix and the run or test that covers it.
      - Only the li1 pad of such a via is kept, as a li1 patch; its mcon
        and met1 go.
      - the mask report's li1 row; routing, DRC and LVS of run d22
+   * - E12
+     - The mute test took the write's response time from the ring master,
+       which samples ``ring_out`` one ``ring_clk`` period after the block
+       drives it, so a mute one strobe late passed (a 20-cycle delay, late
+       on 4 of 25 writes).
+     - serious
+     - The response time is read from ``ring_out`` itself, and the first
+       strobe after it must carry the new state.
+     - mutant ``delay_20`` (caught), ``delay_16`` (within the bound,
+       passes)
+   * - E13
+     - The strobe and frame phases at which the writes land were printed
+       and never compared, so a change of ring timing could reduce the
+       test to one phase unseen.
+     - moderate
+     - The run fails unless 25 writes change the output, at all four
+       strobe phases and all eight frame cycles for sets and for clears.
+     - bench fault ``bench_one_ring_phase`` (fails)
+   * - E14
+     - The pulse check read the counters before the mute was set, so a
+       peak 40 strobes earlier satisfied it.
+     - moderate
+     - The counters are read after the set has taken effect and again
+       before the clear, and a peak counter must step between them.
+     - mutant ``peak_reads_held_while_muted`` (caught)
+   * - E15
+     - No table was read or written while muted, so read data of a table
+       access with ``MUTE`` in bit 6 passed, which is the case that the
+       read term's decode term exists for (section 13.3 of the
+       specification).
+     - serious
+     - Table reads, refused writes and a spare-table write and read-back
+       while muted, each compared exactly.
+     - mutant ``table_read_bit6`` (caught; it passed the first form)
+   * - E16
+     - The output after ``rst_n`` while muted was never observed.
+     - minor
+     - ``dac_valid`` and ``dac_data`` must be 0 during the reset, and a
+       fresh stream of 668 samples must equal the case.
+     - mutant ``reset_loads_ones`` (caught; it passed the first form)
+
+Not covered by the mute test, and open: a ``MUTE`` write in flight across
+``ring_rst_n`` or ``rst_n``, a table swap or a busy spare table during a
+mute, and a refused ``CONTROL`` write. No port can show that ``rst_n``
+cleared ``MUTE``, since the reset also clears the carrier enables and the
+write that enables them again sets ``MUTE`` itself. The read-back is the
+only evidence of it.

@@ -23,7 +23,7 @@ Three things were run in this work:
 - seven trials of the ECO stage on r20's final database, each run by hand
   step by step in a folder of its own, while the stage was written
   (section 3);
-- run d21, ``make signoff`` at commit COMMIT_D21 on the rebuilt base's
+- run d21, ``make signoff`` at commit ``f80d342`` on the rebuilt base's
   build folder, which built the change, its views and own checks, and ran
   both configurations side by side (section 4).
 
