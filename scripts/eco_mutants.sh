@@ -59,8 +59,9 @@ while read -r mutant verdict rest; do
     continue
   fi
   sed "s|$sources/|$copy/|g" "$sources/design.json" > "$copy/design.json"
-  sed -e "s|^name *=.*|name     = \"${name}_$mutant\"|" \
-      -e "s|^design *=.*|design   = \"$copy/design.json\"|" "$config" > "$copy/config.toml"
+  # Only the configuration's own name and design; macros have names too
+  sed -e "0,/^name *=/s|^name *=.*|name     = \"${name}_$mutant\"|" \
+      -e "0,/^design *=/s|^design *=.*|design   = \"$copy/design.json\"|" "$config" > "$copy/config.toml"
 
   # Design and bench checks
   signoff run "$copy/config.toml" --only design,bench -j "$jobs" --out "$copy/signoff" > "$copy/signoff.log" 2>&1
