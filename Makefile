@@ -436,8 +436,8 @@ eco-mutants: eco-sources
 eco-mutant-faults: eco-sources
 	mkdir -p build/eco_$(ECO_NAME)
 	echo 'delay_16 caught' > build/eco_$(ECO_NAME)/expected_fault
-	scripts/eco_mutants.sh $(ECO_DIR) $(ECO_CONFIG) build/eco_$(ECO_NAME)/expected_fault \
-	  > build/eco_$(ECO_NAME)/mutant_faults.log; status=$$?; cat build/eco_$(ECO_NAME)/mutant_faults.log; \
+	status=0; scripts/eco_mutants.sh $(ECO_DIR) $(ECO_CONFIG) build/eco_$(ECO_NAME)/expected_fault \
+	  > build/eco_$(ECO_NAME)/mutant_faults.log || status=$$?; cat build/eco_$(ECO_NAME)/mutant_faults.log; \
 	  test $$status -ne 0 && grep -Eq '^delay_16 +caught +passes +MISS$$' build/eco_$(ECO_NAME)/mutant_faults.log
 
 # Checks that the sign-off command does not make, on the change's layout
