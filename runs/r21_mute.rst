@@ -16,22 +16,21 @@ stage maps onto the base's final database, with the RTL, model and
 testbench changes as patches applied to a copy, and the sign-off
 configuration ``percale_cfr_mute``.
 
-Three things were run in this work:
+The following was run in this work:
 
 - the base, rebuilt from the frozen sources at ``HEAD`` into an empty build
-  folder with ``make gds`` and compared with r20's checksums (section 2);
-- seven trials of the ECO stage on r20's final database, each run by hand
-  step by step in a folder of its own, while the stage was written
-  (section 3);
-- run d21, ``make signoff`` at commit ``f80d342`` on the rebuilt base's
-  build folder, which built the change, its views and own checks, and ran
-  both configurations side by side (section 4).
-
-Run d21 is a development run: its base was not built in the same run from
-an empty folder, and it wrote no record. The release run of release 1.4,
-one ``make signoff --record`` from a fresh clone into an empty build folder
-and then ``signoff run --release`` on both configurations, has not been
-made.
+  folder with ``make gds`` and compared with r20's checksums (run b14,
+  section 2);
+- eleven trials of the ECO stage on r20's final database, e1 to e7 run by
+  hand step by step while the stage was written, e8 to e11 by the stage
+  itself (section 3);
+- development runs d21, d22 and d23 of the change on b14's build folder
+  (section 4);
+- a review of the patched testbench with hand mutants, the testbench's
+  second form, and run d24 of its checks on d23's layout (section 6);
+- the release run r21, one ``make signoff SIGNOFF_FLAGS=--record`` from a
+  fresh clone into an empty build folder, and ``signoff run --release`` on
+  both configurations (section 7).
 
 2. The base rebuilt
 ===================
@@ -137,8 +136,8 @@ database. The table below gives what each found and what followed.
        fanout violation on the stage's extraction
      - none
 
-4. Development runs d21 and d22
-===============================
+4. Development runs d21 to d23
+=============================
 
 Run d21 was ``make -j 3 signoff`` at commit ``f80d342`` in a fresh clone
 whose build folder was the rebuilt base's (section 2). It built the base's
@@ -148,7 +147,10 @@ built the change again at commit ``1a29455`` after the fixes of findings
 E10 and E11 (``make eco-own-checks eco-check-views``, then the change's
 sign-off on 13 cores). Its stage stopped on its own extracted check, which
 found net30665 at 0.503 ns; the merge was run again by hand and the run went
-on, so that the rest of the form could be signed off.
+on, so that the rest of the form could be signed off. Run d23 built the
+twelve-spare form of trial e11 at commit ``22a470d`` in the same way
+(``make -j 2 eco-own-checks eco-check-views`` from 14:59 to 15:28, then the
+change's sign-off on 6 cores from 15:29 to 16:17), beside the release run.
 
 .. list-table:: Sign-off of the development runs
    :header-rows: 1
@@ -156,9 +158,11 @@ on, so that the rest of the form could be signed off.
    * - Configuration
      - d21
      - d22
+     - d23
    * - ``percale_cfr`` (the base)
      - **SIGNOFF PASS**, 29 checks, record 19 of 19 within 2% of r20's
        figures; lock not applicable in that clone
+     - not run again
      - not run again
    * - ``percale_cfr_mute`` (the change)
      - SIGNOFF FAIL: electrical (4 nets, 0.64 to 0.89 ns), routing (kept
@@ -168,24 +172,27 @@ on, so that the rest of the form could be signed off.
        ss, both modes) and record (no row); 28 checks passed, DRC, LVS,
        routing, antenna, frozen, equiv, rtl, gatesim, timing, power and
        IR among them
+     - SIGNOFF FAIL on record alone (no row); 29 checks passed,
+       electrical (19 of 19) and DRC among them
 
-The change's own checks passed on both runs: the scan shift simulation on
+The change's own checks passed on all three runs: the scan shift simulation on
 all nine chains, with chain 5 at 760 flip-flops and a shift latency of 760
 cycles; the floorplan and scan check, which counts the used spare
 flip-flop as a register (174 spare flip-flops, 1 in use); the spare check
 in its after-change mode; the four-state reset simulation; the cell list
-and the clock figures. ``make eco-check-views`` passed on d22: the
+and the clock figures. ``make eco-check-views`` passed on d22 and d23: the
 abstract equals release 1.3's, and the timing models agree with the
 netlist and parasitics within 5 ps at tt and 3 ps at ff.
 
-The ``[frozen]`` check passed on both with no cell added, removed, resized
-or moved, and no change on via3, met4, via4 or met5; the clock tree's one
-change is the MUTE flip-flop, listed under ``except``. d21 routed 25 nets
-again and d22 32: its 29 nets to route, two trimmed, and one routed again
-to make room. On d22, setup is +0.312 ns at ss and hold +0.024 ns at ff
-in the functional mode (+4.068 and +0.024 ns in shift), the block power
-102.01 mW with 11.35 mW in the clock group, the static drop 0.27%, and DRC
-and the router's checker found no violation.
+The ``[frozen]`` check passed on all three with no cell added, removed,
+resized or moved, and no change on via3, met4, via4 or met5. The clock
+tree's one change is the MUTE flip-flop, listed under ``except``. d21
+routed 25 nets again and d22 32: its 29 nets to route, two trimmed, and
+one routed again to make room. d23 routed 33, with the twelfth spare's
+nets. On d22 and d23, setup is +0.312 ns at ss and hold +0.024 ns at ff in
+the functional mode (+4.068 and +0.024 ns in shift), the block power
+102.01 mW with 11.35 mW in the clock group and the static drop 0.27%, and
+DRC and the router's checker found no violation.
 
 5. Mask report
 ==============
@@ -199,7 +206,89 @@ base's GDS; the report then failed on 18 held layers, as it should. Trial e5
 showed the report failing on li1 (0.020 um2 in 5 places) before the pin
 vias were held inside their pins.
 
-6. Open
+6. Review of the patched testbench
+==================================
+
+The patched testbench was read against the interface specification
+(sections 1, 3.1 and 3.3) and the mute test's list in specification
+section 13.2, and hand mutants of the patched RTL were run through the
+sign-off command's design and bench checks. The first form of the mute
+test caught 12 of 14. Findings E12 to E16 of the design review give what
+it missed, and the second form of the test (commit ``227d099``) mends
+them. The mutants, with the verdict that each must get, are in
+``eco/mute/mutants``; ``make eco-mutants`` runs them, and
+``make eco-mutant-faults`` expects ``delay_16`` to be caught, which must
+make the script fail.
+
+.. list-table:: Hand mutants against the two forms of the mute test
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mutant
+     - First form
+     - Second form
+     - Expected
+   * - ``ring_reset_clears``, ``ring_reset_unmutes_output``,
+       ``write_response_bit6``, ``bank_write_loads_mute``,
+       ``mute_not_reset``, ``output_gated_between_strobes``,
+       ``hold_last_word``, ``valid_dropped``, ``stage1_off_while_muted``,
+       ``pulses_freeze_while_muted``, ``delay_32``, ``delay_48``,
+       ``delay_24``
+     - caught
+     - caught
+     - caught
+   * - ``table_read_bit6``
+     - passes
+     - caught
+     - caught
+   * - ``delay_20`` (late on 4 of 25 writes)
+     - passes
+     - caught
+     - caught
+   * - ``reset_loads_ones``
+     - passes
+     - caught
+     - caught
+   * - ``peak_reads_held_while_muted``
+     - caught
+     - caught
+     - caught
+   * - ``delay_16`` (within the bound)
+     - passes
+     - passes
+     - passes
+   * - ``bench_one_ring_phase`` (a fault of the bench)
+     - not applicable
+     - fails
+     - fails
+
+Lines from the second form's runs::
+
+    table read while muted: read 214 = 080b7ffe, expected 080b7fbe
+    output sample 361 (composite 93): dac_data fb10fa2b after the response to MUTE set, expected 00000000
+    dac_valid 0 and dac_data ffffffff during rst_n
+    MUTE cleared arrived only at strobe phases 1100
+
+On the patched RTL, the second form prints::
+
+    mute: long episode counted stage 1 2 peaks and 0 drops, stage 2 1 and 0
+    mute: 25 of 25 writes changed the output, 2 to 3 strobes after arrival
+    mute: first change at least 4 strobes ahead of the first strobe after the response
+    mute: set at strobe phases 1111 and in frame cycles 11111111, cleared at 1111 and in 11111111
+
+Run d24 ran the change's design, bench, coverage, gatesim and mutant
+checks with the second form on d23's layout (commit ``227d099``, 16:11 to
+16:17; lock not applicable in that clone). All passed, with the bench's 12
+runs in 4.9 s of simulation, line and branch coverage of 99.8% and 99.5%,
+and sign-off's mutants at 100% and 100%. ``make eco-mutants`` at commit
+``7a3b0ea`` gave each of the 19 mutants its expected verdict (16:27 to
+16:40), and ``make eco-mutant-faults`` at ``cfcd77e`` saw the script fail
+when ``delay_16`` is expected to be caught, as it must. Not covered by the
+test, and open in the design review: a ``MUTE`` write in flight across a
+reset, a table swap or busy spare table during a mute, and a refused
+``CONTROL`` write.
+
+8. Open
 =======
 
 - The release run has not been made: one ``make signoff --record`` from a
