@@ -247,6 +247,24 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 657,304
+   * - d23
+     - 22a470d
+     - development run of 1.4: the twelve-spare form built and signed off (SIGNOFF FAIL on record alone, no row yet; 29 checks passed)
+     - +0.312 extracted
+     - 0
+     - +0.024 extracted
+     - 0
+     - 0 (sign-off)
+     - 657,304 signed
+   * - d24
+     - 227d099
+     - the mute test's second form on d23's layout: design, bench, coverage, gatesim and mutants (all passed)
+     - as d23
+     - as d23
+     - as d23
+     - as d23
+     - as d23
+     - as d23
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
@@ -255,8 +273,9 @@ views in ``r13_views.rst``; r14, the release run of 1.1, in
 ``r14_release.rst``; r15, the release run of 1.2's first clock tree, which
 failed sign-off, in ``r15_clock_power.rst``; r16 and r17, the release runs
 of its second clock tree, in ``r16_release.rst``; the trials t29 and t30
-and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; b14, d21,
-d22 and the trials e1 to e11 of release 1.4 in ``r21_mute.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; b14, d21
+to d24, the trials e1 to e11 and the release run r21 of release 1.4 in
+``r21_mute.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt`` and ``reports/r20_stages.txt``, worst paths by
 mode and corner in ``reports/r11_worst_paths.txt``,
 ``reports/r13_worst_paths.txt``, ``reports/r17_worst_paths.txt`` and

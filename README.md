@@ -38,29 +38,28 @@ Release 1.4 is not finished. What was run and measured:
   r21, section 2). On that rebuild, the base configuration gives
   **SIGNOFF PASS** (29 checks, the record check against r20's figures
   included; run d21 at commit `f80d342`).
-- The change was built on that base by `make` (runs d21 and d22). Its
-  first sign-off (d21) failed electrical, routing, DRC and LVS, which
-  findings E10 and E11 of the design review give with their fixes. Run
-  d22 (commit `1a29455`) built the change again with those fixes: its
-  sign-off passed 28 checks, DRC, LVS, routing, antennas, frozen,
-  equivalence, gate simulation and timing among them, and failed on
-  electrical, where one net (`net30665`, `is_control`'s buffered copy)
-  read 0.505 ns against 0.5 ns at ss, and on record, since the change has
-  no row in `runs/signoff.csv` until a run with `--record`.
-- The gate list as it stands (twelve spares) passes the stage's own
-  checks on release 1.3's database (trial e11): equivalence with the
-  patched RTL's synthesis, routing with no violation, no held mask
-  changed, and no slew, capacitance or fanout miss on its extraction. It
-  has not been signed off.
-- Not yet made: the release run (one `make signoff --record` from a fresh
-  clone into an empty build folder, and `signoff run --release` on both
-  configurations), and with it the change's row in `runs/signoff.csv`.
+- The change was built on that base by `make` (runs d21 to d23). Its
+  first sign-off (d21) failed electrical, routing, DRC and LVS, and the
+  second (d22) electrical alone, by 5 ps on one net; findings E10 and E11
+  of the design review and trial e11 give the fixes. Run d23 (commit
+  `22a470d`, the twelve-spare form) passed 29 checks, DRC, LVS,
+  electrical, frozen, equivalence, gate simulation and timing among them,
+  and failed only the record check, since the change has no row in
+  `runs/signoff.csv` until a run with `--record`.
+- A review of the patched testbench ran hand mutants of the change
+  (findings E12 to E16). The mute test's second form (commit `227d099`)
+  catches the three that the first passed, and passed the bench,
+  coverage, gate simulation and mutant checks on d23's layout (run d24).
+  `make eco-mutants` gives each of the 19 mutants in `eco/mute/mutants`
+  its expected verdict.
+- The release run was started from a fresh clone of `22a470d` into an
+  empty build folder and has not ended.
 
 | Target of release 1.4 | Required | Measured | Run |
 |---|---|---|---|
 | Base rebuilt from its sources | equal to r20 below mcon | every stage database equal to r20's byte for byte, GDS the same layout | b14 |
 | Base configuration | SIGNOFF PASS with its record | PASS, 29 checks, record 19 of 19 | d21 |
-| Change configuration | SIGNOFF PASS | FAIL on electrical (0.505 ns on one net) and record (no row yet); 28 checks passed | d22 |
+| Change configuration | SIGNOFF PASS | FAIL on record alone (no row yet); 29 checks passed | d23 |
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | d21, d22 |
 | Nets rerouted | the patch's nets | 32 (the change's 29 nets, tie nets of its islands and one net routed again to make room; specification 13.4) | d22 |
 | Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | d22 |
