@@ -642,7 +642,7 @@ of each function over the spares still free.
 Each island holds one spare of each function, so a used spare leaves a
 hole in the reach of its function around its island. The table below gives
 the reach left for the next change, measured on the change's final database
-of trial e11 (run record r21).
+of release run r21 (run record r21, ``runs/reports/r21_spares_after.txt``).
 
 .. list-table:: Reach of the free spares after the change
    :header-rows: 1

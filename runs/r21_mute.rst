@@ -198,13 +198,40 @@ DRC and the router's checker found no violation.
 ==============
 
 ``make eco-masks`` compares the change's GDS with the base's by layer
-(``scripts/mask_diff.py``); ``runs/reports/r21_mask_diff.txt`` is d22's
-report. Only mcon, met1, via, met2, via2 and met3 differ. Every layer below
-mcon, li1 included, and via3, met4, via4 and met5 are equal, and the
-report passes. ``make eco-mask-faults`` moves one cell in a copy of the
-base's GDS; the report then failed on 18 held layers, as it should. Trial e5
-showed the report failing on li1 (0.020 um2 in 5 places) before the pin
-vias were held inside their pins.
+(``scripts/mask_diff.py``), and ``runs/reports/r21_mask_diff.txt`` is the
+report of release run r21. Only the layers in the following table differ.
+Every layer below mcon, li1 included, and via3, met4, via4 and met5 are
+equal, and the report passes.
+
+.. list-table:: Layers that differ, run r21
+   :header-rows: 1
+
+   * - Layer
+     - XOR area (um2)
+     - XOR polygons
+   * - mcon
+     - 2.474
+     - 88
+   * - met1
+     - 300.344
+     - 297
+   * - via
+     - 9.000
+     - 400
+   * - met2
+     - 213.616
+     - 231
+   * - via2
+     - 1.680
+     - 42
+   * - met3
+     - 162.326
+     - 20
+
+``make eco-mask-faults`` moves one cell in a copy of the base's GDS, and
+the report then failed on 18 held layers, as it should. Trial e5 showed the
+report failing on li1 (0.020 um2 in 5 places) before the pin vias were held
+inside their pins.
 
 6. Review of the patched testbench
 ==================================
