@@ -265,6 +265,15 @@ without the SRAMs.
      - as d23
      - as d23
      - as d23
+   * - r21
+     - 22a470d
+     - release run of 1.4, clean build from a fresh clone: release 1.3's layout rebuilt, the change built on it, both configurations signed off (SIGNOFF PASS, SIGNOFF PASS), then ``signoff run --release`` on both at 59ad2fc (SIGNOFF PASS with 30 and 31 checks, the record check included)
+     - +0.312 extracted
+     - 0
+     - +0.024 extracted
+     - 0
+     - 0 (sign-off)
+     - 657,304 signed
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,

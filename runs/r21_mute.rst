@@ -315,17 +315,128 @@ test, and open in the design review: a ``MUTE`` write in flight across a
 reset, a table swap or busy spare table during a mute, and a refused
 ``CONTROL`` write.
 
+7. Release run r21
+==================
+
+Run r21 was one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``22a470d`` with an empty build folder and the locked limits and
+testbench beside it, started at 14:58 and not touched until it ended at
+18:40. It built release 1.3's layout from the frozen sources (GDS at
+17:14), the base's views and own checks, the patched sources and their
+synthesis, the change's stage (edit at 17:37, GDS at 17:44), views and own
+checks, and then signed off both configurations side by side on 7 cores
+each from 17:58.
+
+The base's results equal r20's byte for byte from synthesis to the clock
+tree (``6_1_cts.odb``) and from detailed routing on (``6_4_route.odb``,
+``6_final.odb`` and the DEF). The global-route and antenna databases
+differ from r20's in one internal list of 175 entries against 176 (8
+bytes). Their instances, nets, routing guides and dont_touch marks were
+compared and are the same, and the next stage's result equals r20's. The
+cause was not found. The GDS is the same layout as r20's (``strmcmp``), and
+the change's final database and DEF equal d23's byte for byte.
+
+``signoff run --release`` then ran on r21's layout in the same clone,
+brought to commit ``59ad2fc``, which holds r21's figures in
+``runs/signoff.csv`` and the mute test's second form (section 6), with the
+patched sources applied again by ``make eco-sources``. The change's
+netlist, layout and views are not touched by that, since only the
+testbench patch differs. Both ran side by side on 6 cores each, from 18:40
+to 19:20. The following table gives the verdicts.
+
+.. list-table:: Sign-off of release 1.4
+   :header-rows: 1
+
+   * - Configuration
+     - r21, ``make signoff --record`` at ``22a470d``
+     - ``--release`` at ``59ad2fc``
+   * - ``percale_cfr`` (the base)
+     - **SIGNOFF PASS**, 29 checks; frozen, rebuilt, levels, faults and
+       record had nothing to judge, as the run wrote the record
+     - **SIGNOFF PASS**, 30 checks, record 19 of 19
+   * - ``percale_cfr_mute`` (the change)
+     - **SIGNOFF PASS**, 30 checks; rebuilt, levels, faults and record had
+       nothing to judge
+     - **SIGNOFF PASS**, 31 checks, record 19 of 19
+
+``make check-views`` and ``make eco-check-views`` passed on r21's views
+at the same commit. The timing models agree with the netlist and
+parasitics within 5 ps over 1,552 port slacks at each corner, against a
+tolerance of 10 ps, and the change's abstract equals the base's.
+
+The figures of the change against release 1.3's and against its targets
+are given in the following table (run r21).
+
+.. list-table:: The change against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.3 (r20)
+     - Release 1.4 (r21)
+   * - Cells added, removed, resized, moved
+     - 0
+     - not applicable
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - the patch's nets
+     - not applicable
+     - 33
+   * - Setup at ss / hold at ff, func
+     - >= 0
+     - +0.312 / +0.024 ns
+     - +0.312 / +0.024 ns
+   * - Setup at ss / hold at ff, shift
+     - >= 0
+     - +4.068 / +0.024 ns
+     - +4.068 / +0.024 ns
+   * - Block power / clock group at tt, workload
+     - at most 103.0 / 12.0 mW
+     - 102.01 / 11.35 mW
+     - 102.01 / 11.35 mW
+   * - Static IR drop
+     - within 3%
+     - 0.27%
+     - 0.27%
+   * - DRC, router, antenna, electrical
+     - clean
+     - clean
+     - clean
+   * - Skew of ``clk`` at ss / ff, registers
+     - 0.50 / 0.25 ns
+     - 0.570 (missed) / 0.213 ns
+     - 0.570 (missed) / 0.213 ns, 6,072 registers
+   * - Line and branch coverage, RTL
+     - 90%
+     - 99.8% / 99.5%
+     - 99.8% / 99.5%
+   * - Mutants, sign-off's draw
+     - 26 of 30, 14 of 20
+     - 100%, 100%
+     - 100%, 100%
+
+Lines of the change's stage in r21::
+
+    eco timing (eco_edit, estimated wiring): setup ss 0.338 ns, hold ff 0.101 ns, 0 slew, capacitance or fanout violations
+    eco timing (6_final, extracted wiring): setup ss 0.312 ns, hold ff 0.054 ns, 0 slew, capacitance or fanout violations
+    PASS  no held layer changed
+    scan_shift (6_final): chain 5 on clk       760 flops, latency  760 cycles: PASS
+    SPARES use: PASS 12 spares in use (nand2 1, nor2 2, aoi21 1, mux2 3, buf 3, flop 1, inv 1), 1554 free
+
+The worst path through each gate of the change is in
+``runs/reports/r21_change_paths.txt``; the least setup slack through a new
+gate is +4.52 ns and the least hold slack +0.31 ns. The change's spares
+and nets are marked in ``runs/reports/r21_change.png``.
+
 8. Open
 =======
 
-- The release run has not been made: one ``make signoff --record`` from a
-  fresh clone into an empty build folder, which builds the base and the
-  change and signs both off, and then ``signoff run --release`` on both
-  configurations. The change's row in ``runs/signoff.csv`` comes with it.
-- The gate list as it stands (twelve spares, trial e11) has passed the
-  stage's checks but not sign-off; d22 signed off the form before it,
-  which missed the transition limit on net30665 by 5 ps.
-- The patched testbench (``eco/mute/tb.patch``) is to be reviewed with the
-  job's end, as the lock keeps release 1.3's.
-- The RC correlation and the ``clk`` skew at ss stay on the pending list,
-  as for release 1.3.
+- The skew of ``clk`` at ss is 0.570 ns against the specification's
+  0.50 ns, and the RC correlation misses its bar, as in release 1.3. Both
+  stay on the pending list.
+- The mute test does not cover a ``MUTE`` write in flight across
+  ``ring_rst_n`` or ``rst_n``, a table swap or busy spare table during a
+  mute, or a refused ``CONTROL`` write (design review, section 4).
+- The cause of the 8-byte difference in r21's global-route and antenna
+  databases (section 7) was not found; the databases after them equal
+  r20's.

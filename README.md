@@ -15,7 +15,7 @@ to met4 and the SRAMs; the met5 grid is hidden), made by
 `scripts/layout_picture.tcl`. The spare islands of the same layout are
 marked in `runs/reports/r20_spares.png`.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
 Release 1.4 adds a transmit mute, `CONTROL[6]` (`MUTE`), which sends zeros
 to the DAC interface while the datapath runs on (interface specification,
@@ -27,53 +27,60 @@ a gate list in `eco/mute` that the ECO stage maps onto that database, with
 its RTL, model and testbench changes as patches applied to a copy. Its own
 sign-off configuration, `signoff/percale_cfr_mute.toml`, has the same
 locked limits and a `[frozen]` table. The masks that change are mcon, met1,
-via, met2, via2 and met3; every layer below mcon, and via3, met4, via4 and
+via, met2, via2 and met3. Every layer below mcon, and via3, met4, via4 and
 met5, are release 1.3's.
 
-Release 1.4 is not finished. What was run and measured:
+Its release run is r21: one `make signoff SIGNOFF_FLAGS=--record` from a
+fresh clone of commit `22a470d`, with an empty build folder and the locked
+limits and testbench beside it, started once at 14:58 and not touched until
+it ended at 18:40. It rebuilt release 1.3's layout from the frozen sources
+(the same layout as r20's, run record r21, section 7), built the change on
+it, and signed off both configurations: **SIGNOFF PASS** for the base (29
+checks) and **SIGNOFF PASS** for the change (30 checks, `frozen` with 0
+cells added, removed, resized or moved among them). A review of the
+patched testbench at the end of the change found five weaknesses of the
+mute test (design review E12 to E16). Its second form mends them and
+catches the three hand mutants that the first passed, and `make
+eco-mutants` gives each of the 19 mutants in `eco/mute/mutants` its
+expected verdict. `signoff run --release` on r21's layout at commit
+`59ad2fc`, which holds r21's figures in `runs/signoff.csv` and the second
+form of the mute test, gives **SIGNOFF PASS** on both configurations (30
+and 31 checks, the record check against r21's figures included). `make
+check-views` and `make eco-check-views` pass on r21's views (the abstract
+equals release 1.3's). Release 1.4 is the commit that records these runs,
+which differs from `59ad2fc` in records and documents only, and from
+`22a470d` in the mute test, the hand mutants and their make targets,
+records and documents, not in the design or the flow. A release is rebuilt by a checkout of its commit and
+`make signoff`.
 
-- The base was rebuilt from the frozen sources at `HEAD` into an empty
-  build folder: every stage result from synthesis to the final database
-  equals r20's byte for byte, and the GDS is the same layout (run record
-  r21, section 2). On that rebuild, the base configuration gives
-  **SIGNOFF PASS** (29 checks, the record check against r20's figures
-  included; run d21 at commit `f80d342`).
-- The change was built on that base by `make` (runs d21 to d23). Its
-  first sign-off (d21) failed electrical, routing, DRC and LVS, and the
-  second (d22) electrical alone, by 5 ps on one net; findings E10 and E11
-  of the design review and trial e11 give the fixes. Run d23 (commit
-  `22a470d`, the twelve-spare form) passed 29 checks, DRC, LVS,
-  electrical, frozen, equivalence, gate simulation and timing among them,
-  and failed only the record check, since the change has no row in
-  `runs/signoff.csv` until a run with `--record`.
-- A review of the patched testbench ran hand mutants of the change
-  (findings E12 to E16). The mute test's second form (commit `227d099`)
-  catches the three that the first passed, and passed the bench,
-  coverage, gate simulation and mutant checks on d23's layout (run d24).
-  `make eco-mutants` gives each of the 19 mutants in `eco/mute/mutants`
-  its expected verdict.
-- The release run was started from a fresh clone of `22a470d` into an
-  empty build folder and has not ended.
-
-| Target of release 1.4 | Required | Measured | Run |
+| Target of release 1.4 | Required | r21 (release 1.4) | Release 1.3 (r20) |
 |---|---|---|---|
-| Base rebuilt from its sources | equal to r20 below mcon | every stage database equal to r20's byte for byte, GDS the same layout | b14 |
-| Base configuration | SIGNOFF PASS with its record | PASS, 29 checks, record 19 of 19 | d21 |
-| Change configuration | SIGNOFF PASS | FAIL on record alone (no row yet); 29 checks passed | d23 |
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | d21, d22 |
-| Nets rerouted | the patch's nets | 32 (the change's 29 nets, tie nets of its islands and one net routed again to make room; specification 13.4) | d22 |
-| Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | d22 |
-| Setup at ss / hold at ff, both modes | slack >= 0 | +0.312 / +0.024 ns (func), +4.068 / +0.024 ns (shift); paths through the new gates at least +4.9 ns setup | d22 |
-| Clock group / block power on the workload at tt | at most 12.0 / 103.0 mW | 11.35 / 102.01 mW | d22 |
-| Static IR drop | within 3% | 0.27% | d22 |
-| Scan chains | the new register on a chain, shift passes | chain 5 of 760 with the MUTE flop, shift passes on all nine | d22 |
-| Abstract | equal to release 1.3's | equal (`make eco-check-views`) | d22 |
+| Base rebuilt from its sources | the same layout as r20 | the same layout; stage results equal r20's but for 8 bytes in the global-route and antenna databases | |
+| Base configuration | SIGNOFF PASS with its record | PASS (29 checks), and with --release | PASS |
+| Change configuration | SIGNOFF PASS | PASS (30 checks), and with --release | |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | |
+| Nets routed again | the patch's nets | 33: the change's nets, the tie nets of its islands and one net routed again to make room (specification 13.4) | |
+| Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | |
+| Setup at ss / hold at ff, func | slack >= 0 | +0.312 / +0.024 ns; through the new gates at least +4.52 / +0.31 ns | +0.312 / +0.024 ns |
+| Setup at ss / hold at ff, shift | slack >= 0 | +4.068 / +0.024 ns | +4.068 / +0.024 ns |
+| Clock group / block power on the workload at tt | at most 12.0 / 103.0 mW | 11.35 / 102.01 mW | 11.35 / 102.01 mW |
+| Static IR drop | within 3% | 0.27% | 0.27% |
+| DRC, LVS, antennas, electrical | clean | clean | clean |
+| Scan chains | the new register on a chain, shift passes | chain 5 of 760 with the MUTE flop, shift passes on all nine | 8 of at most 759 and 1 of 191 |
+| Coverage, mutants (change configuration) | 90%; 26 of 30 and 14 of 20 | 99.8% lines, 99.5% branches; 100% and 100% | |
+| Skew of `clk` at ss / ff | 0.50 / 0.25 ns | 0.570 (missed) / 0.213 ns | 0.570 (missed) / 0.213 ns |
+| Abstract | equal to release 1.3's | equal (`make eco-check-views`) | |
 
-The change's spares and nets on d22's layout are marked in
-`runs/reports/r21_change.png`, its paths through each new gate are in
-`runs/reports/r21_change_paths.txt` (the new scan link into
-`u_regs/control[1]` holds by +0.31 ns at ff), and its mask report is
-`runs/reports/r21_mask_diff.txt`.
+The change's spares and nets are marked in `runs/reports/r21_change.png`,
+the worst path through each new gate is in
+`runs/reports/r21_change_paths.txt`, and the mask report is
+`runs/reports/r21_mask_diff.txt` (all from run r21).
+
+Open in release 1.4: the skew of `clk` at ss and the RC correlation, as in
+release 1.3 (both on the pending list), and the cases that the mute test
+does not cover (a `MUTE` write in flight across a reset, a table swap or
+busy spare table during a mute, a refused `CONTROL` write; design review,
+section 4).
 
 ## Release 1.3
 
@@ -348,7 +355,11 @@ and check its views, `make eco-masks` reports the GDS layers that it
 changes, and `make eco-own-checks` runs the project's own checks on it.
 `make signoff` builds the base and the change and runs both sign-off
 configurations side by side. `make eco-mask-faults` shows the mask report
-failing on a copy of the base's GDS with one cell moved.
+failing on a copy of the base's GDS with one cell moved. `make eco-mutants`
+runs the hand mutants of `eco/mute/mutants` through the sign-off command's
+design and bench checks and compares each verdict with the one expected,
+and `make eco-mutant-faults` shows that comparison failing when a mutant
+that meets the specification is expected to be caught.
 
 A release is rebuilt from its commit: `git checkout COMMIT` in a clean
 clone, then `make signoff` (or `make gds` for the layout alone).
@@ -368,7 +379,7 @@ Python 3 with NumPy, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `flow/platform/`, `flow/scripts/` | technology set-up and stage scripts, reused by any sky130 block |
 | `scripts/` | the project's own checks and figures, reused by any sky130 block |
 | `tests/` | generated stimulus and expected data (`cases/`), the reset simulation and the bench at other generator counts |
-| `eco/` | patches and gate list of each metal-only change |
+| `eco/` | patches, gate list and hand mutants of each metal-only change |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
