@@ -342,7 +342,9 @@ brought to commit ``59ad2fc``, which holds r21's figures in
 patched sources applied again by ``make eco-sources``. The change's
 netlist, layout and views are not touched by that, since only the
 testbench patch differs. Both ran side by side on 6 cores each, from 18:40
-to 19:20. The following table gives the verdicts.
+to 19:20. Release 1.4 is commit ``1aab52e``, which records these runs and
+differs from ``59ad2fc`` in records and documents only. The following
+table gives the verdicts.
 
 .. list-table:: Sign-off of release 1.4
    :header-rows: 1

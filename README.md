@@ -47,11 +47,11 @@ expected verdict. `signoff run --release` on r21's layout at commit
 form of the mute test, gives **SIGNOFF PASS** on both configurations (30
 and 31 checks, the record check against r21's figures included). `make
 check-views` and `make eco-check-views` pass on r21's views (the abstract
-equals release 1.3's). Release 1.4 is the commit that records these runs,
-which differs from `59ad2fc` in records and documents only, and from
-`22a470d` in the mute test, the hand mutants and their make targets,
-records and documents, not in the design or the flow. A release is rebuilt by a checkout of its commit and
-`make signoff`.
+equals release 1.3's). Release 1.4 is commit `1aab52e`, which records
+these runs and differs from `59ad2fc` in records and documents only, and
+from `22a470d` in the mute test, the hand mutants and their make targets,
+records and documents, not in the design or the flow. A release is rebuilt
+by a checkout of its commit and `make signoff`.
 
 | Target of release 1.4 | Required | r21 (release 1.4) | Release 1.3 (r20) |
 |---|---|---|---|
