@@ -417,6 +417,93 @@ are given in the following table (run r21).
      - 100%, 100%
      - 100%, 100%
 
+The stage mapped the gate list onto the spares that the specification's
+patch table (section 13.3) plans, at the distances that it gives. The
+distance is Manhattan, from the spare's centre to the centre of the
+instances that the gate list names for the gate.
+
+.. list-table:: Patch of run r21
+   :header-rows: 1
+
+   * - Gate
+     - Function
+     - Spare
+     - Island
+     - Distance, plan
+     - Distance, r21
+   * - ``mute_register``
+     - flop
+     - ``spare_109_flop``
+     - 109
+     - 37 um
+     - 37.0 um
+   * - ``mute_hold_keep``
+     - nor2
+     - ``spare_109_nor2``
+     - 109
+     - 53 um
+     - 52.9 um
+   * - ``mute_hold``
+     - aoi21
+     - ``spare_109_aoi21``
+     - 109
+     - 58 um
+     - 58.4 um
+   * - ``write_data_driver``
+     - inv
+     - ``spare_118_inv``
+     - 118
+     - 93 um
+     - 92.6 um
+   * - ``mute_driver``
+     - buf
+     - ``spare_109_buf``
+     - 109
+     - 37 um
+     - 37.4 um
+   * - ``mute_control_select``
+     - mux2
+     - ``spare_109_mux2``
+     - 109
+     - 56 um
+     - 56.0 um
+   * - ``mute_read_term``
+     - nand2
+     - ``spare_109_nand2``
+     - 109
+     - 61 um
+     - 61.0 um
+   * - ``mute_read_select``
+     - nor2
+     - ``spare_118_nor2``
+     - 118
+     - 85 um
+     - 85.3 um
+   * - ``mute_read_data``
+     - mux2
+     - ``spare_118_mux2``
+     - 118
+     - 88 um
+     - 88.0 um
+   * - ``mute_repeater``
+     - buf
+     - ``spare_123_buf``
+     - 123
+     - 73 um
+     - 72.8 um
+   * - ``mute_strobe_gate``
+     - mux2
+     - ``spare_144_mux2``
+     - 144
+     - 105 um
+     - 104.8 um
+   * - ``strobe_driver``
+     - buf
+     - ``spare_144_buf``
+     - 144
+     - 27 um
+     - 26.9 um
+
 Lines of the change's stage in r21::
 
     eco timing (eco_edit, estimated wiring): setup ss 0.338 ns, hold ff 0.101 ns, 0 slew, capacitance or fanout violations
