@@ -383,7 +383,8 @@ are given in the following table (run r21).
    * - Nets routed again
      - the patch's nets
      - not applicable
-     - 33
+     - 33: 22 of the change routed and 2 trimmed, 8 tie nets of its
+       islands, 1 routed again to make room
    * - Setup at ss / hold at ff, func
      - >= 0
      - +0.312 / +0.024 ns

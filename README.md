@@ -59,7 +59,7 @@ by a checkout of its commit and `make signoff`.
 | Base configuration | SIGNOFF PASS with its record | PASS (29 checks), and with --release | PASS |
 | Change configuration | SIGNOFF PASS | PASS (30 checks), and with --release | |
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | |
-| Nets routed again | the patch's nets | 33: the change's nets, the tie nets of its islands and one net routed again to make room (specification 13.4) | |
+| Nets routed again | the patch's nets | 33: 22 nets of the change routed and 2 trimmed, the 8 tie nets of its four islands, and one net routed again to make room (specification 13.4) | |
 | Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | |
 | Setup at ss / hold at ff, func | slack >= 0 | +0.312 / +0.024 ns; through the new gates at least +4.52 / +0.31 ns | +0.312 / +0.024 ns |
 | Setup at ss / hold at ff, shift | slack >= 0 | +4.068 / +0.024 ns | +4.068 / +0.024 ns |
