@@ -55,21 +55,21 @@ by a checkout of its commit and `make signoff`.
 
 | Target of release 1.4 | Required | r21 (release 1.4) | Release 1.3 (r20) |
 |---|---|---|---|
-| Base rebuilt from its sources | the same layout as r20 | the same layout; stage results equal r20's but for 8 bytes in the global-route and antenna databases | |
+| Base rebuilt from its sources | the same layout as r20 | the same layout; stage results equal r20's but for 8 bytes in the global-route and antenna databases | not applicable |
 | Base configuration | SIGNOFF PASS with its record | PASS (29 checks), and with --release | PASS |
-| Change configuration | SIGNOFF PASS | PASS (30 checks), and with --release | |
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | |
-| Nets routed again | the patch's nets | 33: 22 nets of the change routed and 2 trimmed, the 8 tie nets of its four islands, and one net routed again to make room (specification 13.4) | |
-| Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | |
+| Change configuration | SIGNOFF PASS | PASS (30 checks), and with --release | not applicable |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | not applicable |
+| Nets routed again | the patch's nets | 33: 22 nets of the change routed and 2 trimmed, the 8 tie nets of its four islands, and one net routed again to make room (specification 13.4) | not applicable |
+| Masks changed | mcon to met3 only | mcon, met1, via, met2, via2, met3 (mask report passes) | not applicable |
 | Setup at ss / hold at ff, func | slack >= 0 | +0.312 / +0.024 ns; through the new gates at least +4.52 / +0.31 ns | +0.312 / +0.024 ns |
 | Setup at ss / hold at ff, shift | slack >= 0 | +4.068 / +0.024 ns | +4.068 / +0.024 ns |
 | Clock group / block power on the workload at tt | at most 12.0 / 103.0 mW | 11.35 / 102.01 mW | 11.35 / 102.01 mW |
 | Static IR drop | within 3% | 0.27% | 0.27% |
 | DRC, LVS, antennas, electrical | clean | clean | clean |
 | Scan chains | the new register on a chain, shift passes | chain 5 of 760 with the MUTE flop, shift passes on all nine | 8 of at most 759 and 1 of 191 |
-| Coverage, mutants (change configuration) | 90%; 26 of 30 and 14 of 20 | 99.8% lines, 99.5% branches; 100% and 100% | |
+| Coverage, mutants (change configuration) | 90%; 26 of 30 and 14 of 20 | 99.8% lines, 99.5% branches; 100% and 100% | not applicable |
 | Skew of `clk` at ss / ff | 0.50 / 0.25 ns | 0.570 (missed) / 0.213 ns | 0.570 (missed) / 0.213 ns |
-| Abstract | equal to release 1.3's | equal (`make eco-check-views`) | |
+| Abstract | equal to release 1.3's | equal (`make eco-check-views`) | not applicable |
 
 The change's spares and nets are marked in `runs/reports/r21_change.png`,
 the worst path through each new gate is in
