@@ -79,15 +79,6 @@ $(STAMPS)/platform: FORCE
 $(STAMPS)/synth: $(STAMPS)/platform FORCE
 	@$(STAMP) $@ $(RTL) flow/config.mk $(FLOW_SDC) $(STAMPS)/platform
 
-$(STAMPS)/floorplan: FORCE
-	@$(STAMP) $@ flow/floorplan.tcl $(SETTINGS)
-
-$(STAMPS)/eco: FORCE
-	@$(STAMP) $@ flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETTINGS)
-
-$(STAMPS)/%: FORCE
-	@$(STAMP) $@ flow/scripts/$*.tcl $(SETTINGS)
-
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -109,38 +100,90 @@ synth: $(SYNTH_NETLIST)
 # Own stages, each on the database of the one before
 # ----------------------------------------------------------------------------
 
-$(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(RESULTS)_floorplan.log
+# One set of stage rules for each layout configuration, with its stamps and
+# its results in folders of its own:
+#   1 results folder        2 stamp folder         3 environment of its commands
+#   4 stamped settings      5 synthesized netlist  6 stage threads
+#   7 routing threads       8 files its stamps need first
+define layout_stages
+$(2)/floorplan: $(8) FORCE
+	@$$(STAMP) $$@ flow/floorplan.tcl $(4)
 
-$(RESULTS)/3_scan.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/scan
-	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(RESULTS)_scan.log
+$(2)/eco: $(8) FORCE
+	@$$(STAMP) $$@ flow/scripts/eco.tcl flow/scripts/extract.tcl $(4)
 
-$(RESULTS)/4_pdn.odb: $(RESULTS)/3_scan.odb $(STAMPS)/pdn
-	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(RESULTS)_pdn.log
+$(2)/%: $(8) FORCE
+	@$$(STAMP) $$@ flow/scripts/$$*.tcl $(4)
 
-$(RESULTS)/5_place.odb: $(RESULTS)/4_pdn.odb $(STAMPS)/place $(STAMPS)/scan_stitch $(STAMPS)/spares
-	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(RESULTS)_place.log
+$(1)/2_floorplan.odb: $(5) $(2)/floorplan
+	$(3) openroad -exit -no_init -threads $(6) flow/floorplan.tcl 2>&1 | tee $(1)_floorplan.log
 
-$(RESULTS)/5_2_macro_buffers.odb: $(RESULTS)/5_place.odb $(STAMPS)/macro_buffers
-	$(OPENROAD) flow/scripts/macro_buffers.tcl 2>&1 | tee $(RESULTS)_macro_buffers.log
+$(1)/3_scan.odb: $(1)/2_floorplan.odb $(2)/scan
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/scan.tcl 2>&1 | tee $(1)_scan.log
 
-$(RESULTS)/6_1_cts.odb: $(RESULTS)/5_2_macro_buffers.odb $(STAMPS)/cts
-	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(RESULTS)_cts.log
+$(1)/4_pdn.odb: $(1)/3_scan.odb $(2)/pdn
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/pdn.tcl 2>&1 | tee $(1)_pdn.log
 
-$(RESULTS)/6_2_grt.odb: $(RESULTS)/6_1_cts.odb $(STAMPS)/grt
-	$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(RESULTS)_grt.log
+$(1)/5_place.odb: $(1)/4_pdn.odb $(2)/place $(2)/scan_stitch $(2)/spares
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/place.tcl 2>&1 | tee $(1)_place.log
 
-$(RESULTS)/6_3_antenna.odb: $(RESULTS)/6_2_grt.odb $(STAMPS)/antenna
-	$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(RESULTS)_antenna.log
+$(1)/5_2_macro_buffers.odb: $(1)/5_place.odb $(2)/macro_buffers
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/macro_buffers.tcl 2>&1 | tee $(1)_macro_buffers.log
 
-$(RESULTS)/6_4_route.odb: $(RESULTS)/6_3_antenna.odb $(STAMPS)/route
-	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/route.tcl 2>&1 | tee $(RESULTS)_route.log
+$(1)/6_1_cts.odb: $(1)/5_2_macro_buffers.odb $(2)/cts
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/cts.tcl 2>&1 | tee $(1)_cts.log
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_4_route.odb $(STAMPS)/eco
-	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl 2>&1 | tee $(RESULTS)_eco.log
+$(1)/6_2_grt.odb: $(1)/6_1_cts.odb $(2)/grt
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/grt.tcl 2>&1 | tee $(1)_grt.log
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/finish
-	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(RESULTS)_finish.log
+$(1)/6_3_antenna.odb: $(1)/6_2_grt.odb $(2)/antenna
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/antenna.tcl 2>&1 | tee $(1)_antenna.log
+
+$(1)/6_4_route.odb: $(1)/6_3_antenna.odb $(2)/route
+	$(3) ROUTE_THREADS=$(7) openroad -exit -no_init -threads $(7) flow/scripts/route.tcl 2>&1 | tee $(1)_route.log
+
+$(1)/6_final.odb: $(1)/6_4_route.odb $(2)/eco
+	$(3) ROUTE_THREADS=$(7) openroad -exit -no_init -threads $(7) flow/scripts/eco.tcl 2>&1 | tee $(1)_eco.log
+
+$(1)/6_final.gds: $(1)/6_final.odb $(2)/finish
+	$(3) openroad -exit -no_init -threads $(6) flow/scripts/finish.tcl 2>&1 | tee $(1)_finish.log
+
+# Parasitics and timing model in sessions of their own for each corner, so
+# that no view takes another corner's delays, then the constraints of each
+# mode. The GDS is the finish stage's stream, which holds the SRAM layouts.
+$(1)/views/$(DESIGN).gds: $(1)/6_final.gds $(2)/views scripts/pin_table.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  for step in parasitics model; do \
+	    $(3) VIEW_STEP=$$$$step VIEW_CORNER=$$$$corner openroad -exit -no_init -threads $(6) flow/scripts/views.tcl 2>&1 \
+	      | tee $(1)_views_$$$${step}_$$$$corner.log; \
+	  done; \
+	done
+	for mode in $(MODES); do \
+	  $(3) VIEW_STEP=constraints VIEW_MODE=$$$$mode openroad -exit -no_init -threads $(6) flow/scripts/views.tcl 2>&1 \
+	    | tee $(1)_views_$$$$mode.log; \
+	done
+	$(3) DATABASE=$(1)/6_final.odb ABSTRACT=$(1)/views/$(DESIGN).lef \
+	  PINS=$(1)/views/$(DESIGN)_pins.inc openroad -exit -no_init -threads $(6) scripts/pin_table.tcl
+	cp $(1)/6_final.gds $$@
+
+# The timing model of each corner against the netlist and its SPEF at the
+# ports, and each mode's SDC read alone
+$(1)-check-views: $(1)/views/$(DESIGN).gds
+	for corner in $(VIEW_CORNERS); do \
+	  for side in netlist model; do \
+	    $(3) CHECK_SIDE=$$$$side CHECK_CORNER=$$$$corner VIEWS_DIR=$(1)/views \
+	      openroad -exit -no_init -threads $(6) scripts/check_views.tcl 2>&1 | tee $(1)_check_views_$$$${side}_$$$$corner.log; \
+	  done; \
+	done
+	for mode in $(MODES); do \
+	  for corner in ss ff; do \
+	    $(3) CHECK_SIDE=constraints CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner VIEWS_DIR=$(1)/views \
+	      openroad -exit -no_init -threads $(6) scripts/check_views.tcl 2>&1 | tee $(1)_check_views_$$$${mode}_$$$$corner.log; \
+	  done; \
+	done
+endef
+
+$(eval $(call layout_stages,$(RESULTS),$(STAMPS),,$(SETTINGS),$(SYNTH_NETLIST),$(THREADS),$(ROUTE_THREADS),))
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/5_place.odb
@@ -150,42 +193,8 @@ antenna: $(RESULTS)/6_3_antenna.odb
 route: $(RESULTS)/6_4_route.odb
 eco: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
-
-# Parasitics and timing model in sessions of their own for each corner, so
-# that no view takes another corner's delays, then the constraints of each
-# mode. The GDS is the finish stage's stream, which holds the SRAM layouts.
-$(RESULTS)/views/$(DESIGN).gds: $(RESULTS)/6_final.gds $(STAMPS)/views scripts/pin_table.tcl
-	for corner in $(VIEW_CORNERS); do \
-	  for step in parasitics model; do \
-	    VIEW_STEP=$$step VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 \
-	      | tee $(RESULTS)_views_$${step}_$$corner.log; \
-	  done; \
-	done
-	for mode in $(MODES); do \
-	  VIEW_STEP=constraints VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl 2>&1 \
-	    | tee $(RESULTS)_views_$$mode.log; \
-	done
-	DATABASE=$(RESULTS)/6_final.odb ABSTRACT=$(RESULTS)/views/$(DESIGN).lef \
-	  PINS=$(RESULTS)/views/$(DESIGN)_pins.inc $(OPENROAD) scripts/pin_table.tcl
-	cp $(RESULTS)/6_final.gds $@
-
 views: $(RESULTS)/views/$(DESIGN).gds
-
-# The timing model of each corner against the netlist and its SPEF at the
-# ports, and each mode's SDC read alone
-check-views: views
-	for corner in $(VIEW_CORNERS); do \
-	  for side in netlist model; do \
-	    CHECK_SIDE=$$side CHECK_CORNER=$$corner VIEWS_DIR=$(RESULTS)/views \
-	      $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(RESULTS)_check_views_$${side}_$$corner.log; \
-	  done; \
-	done
-	for mode in $(MODES); do \
-	  for corner in ss ff; do \
-	    CHECK_SIDE=constraints CHECK_MODE=$$mode CHECK_CORNER=$$corner VIEWS_DIR=$(RESULTS)/views \
-	      $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(RESULTS)_check_views_$${mode}_$$corner.log; \
-	  done; \
-	done
+check-views: $(RESULTS)-check-views
 
 # The model side of that check on bad inputs, each of which must fail it
 check-views-faults: check-views
@@ -273,17 +282,29 @@ own-checks: gds views power-sources
 	tests/bench_generators.sh
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
-# base and the change are signed off side by side, each on its own cores.
+# block's layout and the derivative's are built side by side, then the
+# base, the change and the derivative are signed off side by side, each on
+# its share of the machine's cores.
 ECO_SIGNOFF    = signoff run signoff/$(DESIGN)_$(ECO_NAME).toml
-signoff: gds views own-checks eco-synth eco-gds eco-views eco-own-checks
+SIGNOFF_SHARE ?= 5
+LAYOUT_JOBS   ?= 2
+
+.PHONY: signoff-layouts
+signoff-layouts: gds views own-checks eco-synth eco-gds eco-views eco-own-checks \
+                 compact-gds compact-views compact-own-checks
+
+signoff:
+	$(MAKE) -j$(LAYOUT_JOBS) signoff-layouts
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(DERIV_SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_$(DERIVATIVE).log 2>&1 & derivative=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff_base.log build/signoff_eco.log; \
+	wait $$derivative || status=1; \
+	cat build/signoff_base.log build/signoff_eco.log build/signoff_$(DERIVATIVE).log; \
 	exit $$status
-	$(MAKE) clock-breakdown
+	$(MAKE) clock-breakdown compact-clock-breakdown
 
 # Clock tree capacitance and power by level, on the signed layout, its
 # parasitics at tt and the workload's activity
@@ -451,3 +472,60 @@ eco-own-checks: eco-views eco-masks
 	  $(OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/eco_spare_reach.log
 	RESULTS_DIR=$(ECO_RESULTS) SPEF_SS=$(ECO_RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(ECO_RESULTS)/views/$(DESIGN)_ff.spef \
 	  $(OPENROAD) scripts/clock_figures.tcl
+
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+
+# The change's function, from its patched sources and their synthesis, laid
+# out in full on a smaller outline by the same stages, with a design
+# configuration, stamps, results and sign-off configuration of its own
+DERIVATIVE          := compact
+DERIV_NAME          := $(DESIGN)_$(DERIVATIVE)
+DERIV_RESULTS       := build/$(DERIV_NAME)
+DERIV_STAMPS        := $(STAMPS)/$(DERIV_NAME)
+DERIV_CONFIG        := flow/design_$(DERIVATIVE).tcl
+DERIV_THREADS       ?= 4
+DERIV_ROUTE_THREADS ?= 6
+DERIV_ENV           := DESIGN_TCL=$(DERIV_CONFIG) DESIGN_JSON=$(ECO_SOURCES)/design.json \
+                       SYNTH_NETLIST=$(ECO_NETLIST) RESULTS_DIR=$(DERIV_RESULTS)
+DERIV_SETTINGS      := flow/scripts/settings.tcl flow/design.tcl $(DERIV_CONFIG) $(ECO_SOURCES)/design.json $(SDCS)
+DERIV_OPENROAD      := $(DERIV_ENV) openroad -exit -no_init -threads $(DERIV_THREADS)
+DERIV_SIGNOFF        = signoff run signoff/$(DERIV_NAME).toml
+
+$(eval $(call layout_stages,$(DERIV_RESULTS),$(DERIV_STAMPS),$(DERIV_ENV),$(DERIV_SETTINGS),$(ECO_NETLIST),$(DERIV_THREADS),$(DERIV_ROUTE_THREADS),$(ECO_SOURCES)/design.json))
+
+.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-gds compact-views \
+        compact-check-views compact-power-sources compact-own-checks compact-clock-breakdown
+
+compact-floorplan: $(DERIV_RESULTS)/2_floorplan.odb
+compact-place: $(DERIV_RESULTS)/5_place.odb
+compact-cts: $(DERIV_RESULTS)/6_1_cts.odb
+compact-grt: $(DERIV_RESULTS)/6_2_grt.odb
+compact-route: $(DERIV_RESULTS)/6_4_route.odb
+compact-gds: $(DERIV_RESULTS)/6_final.gds
+compact-views: $(DERIV_RESULTS)/views/$(DESIGN).gds
+compact-check-views: $(DERIV_RESULTS)-check-views
+
+# The derivative's feed points, from its own grid
+compact-power-sources: $(DERIV_RESULTS)/4_pdn.odb
+	DATABASE=$< SOURCES=build/$(DERIV_NAME).power.toml $(DERIV_OPENROAD) scripts/power_sources.tcl
+	diff build/$(DERIV_NAME).power.toml signoff/$(DERIV_NAME).power.toml
+
+# Checks that the sign-off command does not make, on its final layout
+compact-own-checks: compact-gds compact-views compact-power-sources
+	scripts/scan_shift.sh $(DERIV_RESULTS)/6_final.odb $(DERIV_RESULTS)/reports/scan_chains.txt
+	python3 scripts/cell_count.py $(DERIV_RESULTS)/views/$(DESIGN).v --json build/$(DERIV_NAME)_cell_count.json
+	tests/reset_xcheck.sh $(DERIV_RESULTS)/views/$(DESIGN).v
+	PLACED_DB=$(DERIV_RESULTS)/6_final.odb $(DERIV_OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(DERIV_RESULTS)/6_final.odb SPARE_TABLE=$(DERIV_RESULTS)/views/$(DESIGN)_spares.inc \
+	  $(DERIV_OPENROAD) scripts/spare_reach.tcl 2>&1 | tee build/$(DERIV_NAME)_spare_reach.log
+	SPEF_SS=$(DERIV_RESULTS)/views/$(DESIGN)_ss.spef SPEF_FF=$(DERIV_RESULTS)/views/$(DESIGN)_ff.spef \
+	  $(DERIV_OPENROAD) scripts/clock_figures.tcl
+
+# Clock tree power by level on the derivative's signed layout
+DERIV_SIGNED := build/signoff/$(DERIV_NAME)
+compact-clock-breakdown:
+	DATABASE=$(DERIV_SIGNED)/layout/final.odb SPEF_TT=$(DERIV_SIGNED)/parasitics/tt_025C_1v80.spef \
+	  ACTIVITY=$(DERIV_SIGNED)/activity/activity.tcl SIGNED_POWER=$(DERIV_SIGNED)/power/instances.tsv \
+	  $(DERIV_OPENROAD) scripts/clock_breakdown.tcl 2>&1 | tee build/$(DERIV_NAME)_clock_breakdown.log

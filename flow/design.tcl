@@ -222,6 +222,15 @@ set pin_edges {
 set clock_port       clk
 set clock_pin_offset 0.10
 
+# Edge spans of the ring and test ports, and the clock pin's place: the
+# free end east of the last column (east_end), a column (column N, with
+# "channels" to take in the channels on both sides), or the channel between
+# two columns (channel N M), as wide as its ports need. The clock pin
+# stands at the centre of its span, or of the south edge (centre).
+set ring_pin_span    east_end
+set test_pin_span    {column 3}
+set clock_pin_at     centre
+
 # Names of the synchronizers' first stages in the netlist, which no scan
 # chain may end on
 set first_stage_pattern {[./\\](stage1|release1)(\$|\\|$)}

@@ -245,6 +245,35 @@ proc edge_span {low high count pitch} {
   return [format "%.2f-%.2f" [expr {$centre - $half}] [expr {$centre + $half}]]
 }
 
+# West and east ends of a span of the design configuration: the free east
+# end beyond the last column, a column (with its channels, if so named), or
+# a channel between two columns, whose span is as wide as its ports need
+proc span_ends {span count} {
+  global column_x column_width macro_gap core_x1 pin_pitch
+  lassign $span kind first second
+  switch -- $kind {
+    east_end {
+      set last [lindex [lsort -integer [dict keys $column_width]] end]
+      set x0   [expr {[dict get $column_x $last] + [dict get $column_width $last] + $macro_gap}]
+      return [list $x0 $core_x1]
+    }
+    column {
+      set x0 [dict get $column_x $first]
+      set x1 [expr {$x0 + [dict get $column_width $first]}]
+      if {$second eq "channels"} {
+        return [list [expr {$x0 - $macro_gap}] [expr {$x1 + $macro_gap}]]
+      }
+      return [list $x0 $x1]
+    }
+    channel {
+      set centre [expr {([dict get $column_x $first] + [dict get $column_width $first] + [dict get $column_x $second]) / 2.0}]
+      set half   [expr {$count * $pin_pitch / 2.0}]
+      return [list [expr {$centre - $half}] [expr {$centre + $half}]]
+    }
+  }
+  error "floorplan: unknown span $span"
+}
+
 set pin_pitch 4.0
 
 # Carrier input on the west edge and composite output on the east edge,
@@ -254,21 +283,26 @@ set dac_ports [concat [ports_matching dac_valid] [ports_matching dac_data*]]
 set_io_pin_constraint -pin_names $car_ports -region left:[edge_span $street_y0 $street_y1 [llength $car_ports] $pin_pitch]
 set_io_pin_constraint -pin_names $dac_ports -region right:[edge_span $street_y0 $street_y1 [llength $dac_ports] $pin_pitch]
 
-# Register ring on the north edge above the free east end, where the ring
-# interface is placed
-set east_end_x0 [expr {[dict get $column_x 4] + [dict get $column_width 4] + $macro_gap}]
-set ring_ports  [concat ring_clk ring_rst_n [ports_matching ring_in_*] [ports_matching ring_out_*]]
-set_io_pin_constraint -pin_names $ring_ports -region top:[edge_span $east_end_x0 $core_x1 [llength $ring_ports] $pin_pitch]
+# Register ring on the north edge above the ring interface
+set ring_ports [concat ring_clk ring_rst_n [ports_matching ring_in_*] [ports_matching ring_out_*]]
+set ring_span  [span_ends $ring_pin_span [llength $ring_ports]]
+set_io_pin_constraint -pin_names $ring_ports -region top:[edge_span {*}$ring_span [llength $ring_ports] $pin_pitch]
+puts [format "floorplan: ring pins      %8.2f to %8.2f um (%s)" {*}$ring_span $ring_pin_span]
 
-# Clock, reset and test ports on the south edge in the free third column.
-# clk stands at the centre of the edge, so the tree starts near the middle.
-set south_x0    [dict get $column_x 3]
-set south_x1    [expr {$south_x0 + [dict get $column_width 3]}]
-set clk_x       [expr {round($die_x1 / 2.0 / $site_width) * $site_width}]
-set test_ports  [concat rst_n scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]]
+# Clock, reset and test ports on the south edge, clk where the tree
+# starts
+set test_ports [concat rst_n scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]]
+set test_span  [span_ends $test_pin_span [llength $test_ports]]
+if {$clock_pin_at eq "centre"} {
+  set clk_x [expr {$die_x1 / 2.0}]
+} else {
+  set clk_x [expr {[tcl::mathop::+ {*}[span_ends $clock_pin_at 0]] / 2.0}]
+}
+set clk_x [expr {round($clk_x / $site_width) * $site_width}]
 # The location is the pin's centre, so it stands half its length inside.
 place_pin -pin_name clk -layer $pin_layer_ver -location [list $clk_x 1.0] -pin_size {0.28 2.0}
-set_io_pin_constraint -pin_names $test_ports -region bottom:[edge_span $south_x0 $south_x1 [llength $test_ports] $pin_pitch]
+set_io_pin_constraint -pin_names $test_ports -region bottom:[edge_span {*}$test_span [llength $test_ports] $pin_pitch]
+puts [format "floorplan: test pins      %8.2f to %8.2f um (%s)" {*}$test_span $test_pin_span]
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 20 -min_distance 2
 

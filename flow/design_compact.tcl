@@ -1,0 +1,38 @@
+# ============================================================================
+# design_compact.tcl    Design configuration of the compact derivative
+# ============================================================================
+
+# The derivative is the block's design on a smaller outline. It takes every
+# value of the block's configuration and sets only those that the outline
+# changes.
+source flow/design.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 60% starting utilization, 2:1 west to east, frozen at the derivative's
+# first synthesis
+set core_utilization 0.60
+set frozen_die       {2515.74 1270.24}
+
+# The east end is too short for the ring ports, so stage 2's delay line
+# moves to the free south slot of column 3 and the ring ports take the
+# north edge over column 3 and its channels.
+#   instance                        column  row
+set sram_plan {
+  u_sincos.u_ram.u_ram              1       north
+  u_cfr1.u_delay.u_ram.u_ram        1       south
+  u_cfr1.u_pulse_a.u_ram.u_ram      2       north
+  u_cfr1.u_pulse_b.u_ram.u_ram      2       south
+  u_cfr2.u_delay.u_ram.u_ram        3       south
+  u_cfr2.u_pulse_a.u_ram.u_ram      4       north
+  u_cfr2.u_pulse_b.u_ram.u_ram      4       south
+}
+
+# clk enters the south edge in the channel between columns 2 and 3, with
+# the test ports around it, since the die's centre lies under stage 1's
+# second pulse table.
+set ring_pin_span    {column 3 channels}
+set test_pin_span    {channel 2 3}
+set clock_pin_at     {channel 2 3}
