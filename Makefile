@@ -234,7 +234,7 @@ reset-xcheck:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-reuse ci-signoff ci-flow ci-early ci-checks ci-eco
+ci: ci-reuse ci-signoff ci-flow ci-early ci-checks ci-eco ci-compact
 
 # The reusable part of the flow names nothing of this block
 ci-reuse:
@@ -496,7 +496,7 @@ DERIV_SIGNOFF        = signoff run signoff/$(DERIV_NAME).toml
 $(eval $(call layout_stages,$(DERIV_RESULTS),$(DERIV_STAMPS),$(DERIV_ENV),$(DERIV_SETTINGS),$(ECO_NETLIST),$(DERIV_THREADS),$(DERIV_ROUTE_THREADS),$(ECO_SOURCES)/design.json))
 
 .PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-gds compact-views \
-        compact-check-views compact-power-sources compact-own-checks compact-clock-breakdown
+        compact-check-views compact-power-sources compact-own-checks compact-clock-breakdown ci-compact
 
 compact-floorplan: $(DERIV_RESULTS)/2_floorplan.odb
 compact-place: $(DERIV_RESULTS)/5_place.odb
@@ -529,3 +529,11 @@ compact-clock-breakdown:
 	DATABASE=$(DERIV_SIGNED)/layout/final.odb SPEF_TT=$(DERIV_SIGNED)/parasitics/tt_025C_1v80.spef \
 	  ACTIVITY=$(DERIV_SIGNED)/activity/activity.tcl SIGNED_POWER=$(DERIV_SIGNED)/power/instances.tsv \
 	  $(DERIV_OPENROAD) scripts/clock_breakdown.tcl 2>&1 | tee build/$(DERIV_NAME)_clock_breakdown.log
+
+# The derivative's lock and design checks, the reusable files against its
+# configuration, and its floorplan and grid against its committed feed
+# points
+ci-compact: eco-synth
+	$(DERIV_SIGNOFF) --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_compact
+	DESIGN_TCL=$(DERIV_CONFIG) DESIGN_JSON=$(ECO_SOURCES)/design.json python3 scripts/check_reuse.py
+	$(MAKE) compact-power-sources

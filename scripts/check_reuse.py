@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -13,6 +14,9 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parent.parent
 
 REUSABLE_FILES   = ["Makefile", ".ci/run"]
+
+# The configuration's own description, as the flow stages read it
+DESIGN_JSON = os.environ.get("DESIGN_JSON") or "design.json"
 REUSABLE_FOLDERS = ["flow/platform", "flow/scripts", "scripts"]
 
 # Words that can stand before `name (` without making an instance
@@ -107,12 +111,12 @@ def top_ports(text, top, path):
 
 def block_names():
     try:
-        design = json.loads(read_text("design.json"))
+        design = json.loads(read_text(DESIGN_JSON))
         top = design["top"]
         rtl_files = design["files"]
         masters = design.get("macros", [])
     except (ValueError, KeyError) as error:
-        fail(f"cannot read design.json: {error}")
+        fail(f"cannot read {DESIGN_JSON}: {error}")
 
     names = {"design": [top], "module": [], "instance": [], "port": [], "clock": []}
     top_file = None

@@ -310,6 +310,13 @@ foreach net [$block getNets] {
       set input $iterm
     }
   }
+
+  # A clock port's buffer is never copied, because the copy would hang on
+  # the port's own net and give the outside driver the far wire.
+  if {[llength [[$input getNet] getBTerms]]} {
+    puts [format "cts: %s at %.3f ns is driven from a port and keeps its loads" [$net getName] $worst]
+    continue
+  }
   set sx 0
   set sy 0
   foreach iterm $far {
