@@ -205,6 +205,10 @@ set sram_plan {
 }
 set macro_gap_min    60.0
 
+# Free slots, by row and column, that keep a channel beside each macro of
+# the row that borders them
+set free_slot_channels {}
+
 # Port sides, by pattern in this order, and the clock port's greatest
 # distance from the centre of its edge, as a share of the edge
 #   port pattern    edge

@@ -30,6 +30,13 @@ set sram_plan {
   u_cfr2.u_pulse_b.u_ram.u_ram      4       south
 }
 
+# The free north slot of column 3 holds the ring interface and the register
+# bank. The macros beside it keep their channels, since the east-edge pins
+# of stage 1's first pulse table overflowed the global route of trial t1
+# (168 gcells, 28 at that table's north-east corner) once logic filled the
+# slot up to its halo.
+set free_slot_channels {north 3}
+
 # clk enters the south edge in the channel between columns 2 and 3, with
 # the test ports around it, since the die's centre lies under stage 1's
 # second pulse table.

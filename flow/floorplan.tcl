@@ -220,6 +220,30 @@ foreach row {north south} {
   }
 }
 
+# A free slot of a row keeps a channel beside each macro of the row that
+# borders it, because that macro's edge pins and their buffers need the
+# room that a macro in the slot would have left them.
+foreach {row column} $free_slot_channels {
+  set slot_x0 [dict get $column_x $column]
+  set slot_x1 [expr {$slot_x0 + [dict get $column_width $column]}]
+  foreach entry $srams {
+    lassign $entry inst other side
+    if {$side ne $row || abs($other - $column) != 1} continue
+    set box [$inst getBBox]
+    if {$other < $column} {
+      set x0 [um [$box xMax]]
+      set x1 $slot_x0
+    } else {
+      set x0 $slot_x1
+      set x1 [um [$box xMin]]
+    }
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    puts [format "floorplan: soft blockage  %-5s slot %d beside column %d (%8.2f %8.2f) to (%8.2f %8.2f)" $row $column $other $x0 $y0 $x1 $y1]
+  }
+}
+
 tapcell -distance 14 -tapcell_master $tap_cell
 
 # ----------------------------------------------------------------------------
