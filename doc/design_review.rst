@@ -569,3 +569,96 @@ mute, and a refused ``CONTROL`` write. No port can show that ``rst_n``
 cleared ``MUTE``, since the reset also clears the carrier enables and the
 write that enables them again sets ``MUTE`` itself. The read-back is the
 only evidence of it.
+
+5. Review of the compact derivative
+===================================
+
+The plan of the compact derivative (specification section 14) was reviewed
+before the derivative was built. Findings C1 to C6 are that review's, and
+C7 and C8 were found while the derivative was built. Each gives the case,
+its severity, the fix and the run or test that covers it.
+
+.. list-table:: Findings on the compact derivative
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan script put the 106 ring ports on the north edge above
+       the east end only. At 60% that end is about 151 um wide, and about
+       83 um after corner avoidance, so pin placement would stop.
+     - serious
+     - Stage 2's delay line moves to the free south slot of column 3, and
+       the ring ports take the north edge over column 3 and its channels,
+       a span that the design configuration names (sections 14.3 and
+       14.4).
+     - the derivative's floorplan log with the pin spans and the clock pin,
+       and the block's floorplan database, which equals release 1.4's byte
+       for byte
+   * - C2
+     - The build folder, the stamps and the power settings followed the top
+       module, which the derivative shares with the block. A build side by
+       side would overwrite the block's results, the stamps would miss the
+       derivative's configuration, and the block's east feed points at
+       x = 2,872.48 um lie outside the derivative's die.
+     - serious
+     - Results, stamps, logs, sign-off configuration and feed points are
+       named after the configuration, and the feed points are taken from
+       the derivative's own grid (section 14.5).
+     - the stamp test (an edit of the derivative's configuration changes
+       only its stamps), ``make compact-power-sources``, and the block's
+       stage checksums in the release run
+   * - C3
+     - ``make signoff`` ran its prerequisites one after another. Release
+       1.4's release run took 3 h 42 min, 2 h 16 min of it for the block's
+       layout, so with the derivative's layout in series the run would
+       reach the derivative's sign-off only after about 6 h 20 min. Three
+       sign-offs at 7 cores would ask for 21 of the machine's 15 cores.
+     - serious
+     - The two layouts are built side by side, and the three sign-offs
+       share the 15 cores, 5 each (flow datasheet, section 2).
+     - the release run's stage times
+   * - C4
+     - A clock pin at the die's centre lies under stage 1's second pulse
+       table.
+     - minor
+     - ``clk`` enters the south edge in the channel between columns 2 and
+       3 (section 14.4).
+     - the floorplan check (``clk`` 1.8% of the edge from the south
+       centre)
+   * - C5
+     - The shorter die is not expected to meet the ``clk`` skew target at
+       ss either.
+     - minor
+     - None in the plan. The ``clock_skew`` item stays open for the
+       derivative unless a run meets it.
+     - the derivative's clock figures
+   * - C6
+     - The block's rebuild cannot be byte-equal in two stages. Release
+       1.4's run found 8 bytes of difference in the global-route and
+       antenna databases.
+     - minor
+     - Those two databases are compared by instances, nets, guides and
+       dont_touch marks, and the stage after them byte for byte.
+     - the release run's checksums
+   * - C7
+     - The clock-tree stage's copy of an overloaded tree driver copied the
+       ``clk`` port's buffer. The copy then hung on the port's net 820 um
+       from the pin, and the port saw 1.37 ns of transition in trial t1.
+     - serious
+     - A clock port's buffer is never copied.
+     - the derivative's tree stage from trial t2 on, and the block's tree
+       stage, which never copied one
+   * - C8
+     - With logic in the free north slot up to its halo, the global route
+       of trial t1 left 168 overflowing gcell edges, 28 of them at the
+       north-east corner of stage 1's first pulse table, whose east-edge
+       pins face the slot.
+     - serious
+     - The macros that border the free slot keep soft-blocked channels
+       beside it (section 14.3).
+     - the global route of the derivative's later trials

@@ -152,6 +152,82 @@ model with the netlist and its parasitics, and reads each mode's SDC view
 alone. ``make check-views-faults`` then runs that check on bad inputs, each
 of which must fail it.
 
+The stage rules of the Makefile are written once, as the template
+``layout_stages``, and instantiated for each layout configuration. Each
+instance has its own results folder, stamp folder, design configuration,
+design description, synthesized netlist and thread counts, and writes its
+logs beside its results folder, so that two configurations can be built side
+by side without sharing a database or a stamp. The derivative's values reach
+the stages through ``DESIGN_TCL``, ``DESIGN_JSON``, ``SYNTH_NETLIST`` and
+``RESULTS_DIR``. The table below gives the two layout configurations.
+
+.. list-table:: Layout configurations
+   :header-rows: 1
+
+   * - Setting
+     - Block, ``percale_cfr``
+     - Compact derivative, ``percale_cfr_compact``
+   * - results folder
+     - ``build/percale_cfr``
+     - ``build/percale_cfr_compact``
+   * - stamp folder
+     - ``build/stamps``
+     - ``build/stamps/percale_cfr_compact``
+   * - design configuration
+     - ``flow/design.tcl``
+     - ``flow/design_compact.tcl``, which sources ``flow/design.tcl``
+       (section 6.1)
+   * - design description
+     - ``design.json``
+     - the change's patched copy, ``build/eco_mute/src/design.json``
+   * - synthesized netlist
+     - ``build/synth/.../1_2_yosys.v``
+     - the change's synthesis, ``build/eco_mute/synth/.../1_2_yosys.v``
+   * - stage threads (``THREADS``, ``DERIV_THREADS``)
+     - 4
+     - 4
+   * - detailed route and ECO threads (``ROUTE_THREADS``,
+       ``DERIV_ROUTE_THREADS``)
+     - 8
+     - 6
+
+The derivative's stamps also cover ``flow/design.tcl``, so a change of a
+block value rebuilds both layouts, while a change of
+``flow/design_compact.tcl`` rebuilds only the derivative's. The table below
+gives the derivative's targets.
+
+.. list-table:: Targets of the compact derivative
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``compact-floorplan``, ``compact-place``, ``compact-cts``,
+       ``compact-grt``, ``compact-route``
+     - the derivative's database up to that stage
+   * - ``compact-gds``, ``compact-views``
+     - GDS and hand-off views, as for the block
+   * - ``compact-check-views``
+     - the view check of ``make check-views`` on the derivative's views
+   * - ``compact-power-sources``
+     - feed points written from the derivative's own grid and compared with
+       its committed feed points
+   * - ``compact-own-checks``
+     - scan shift, cell count, reset simulation, floorplan check, spare reach
+       and clock figures on the derivative's final layout
+   * - ``compact-clock-breakdown``
+     - the clock breakdown of section 7 on the derivative's signed layout
+   * - ``ci-compact``
+     - the lock and design checks of the derivative's sign-off
+       configuration, the reuse check against its configuration and
+       description, and ``compact-power-sources`` (part of ``make ci``)
+
+``make signoff`` first builds the block's layout and the derivative's side by
+side in ``LAYOUT_JOBS`` jobs (2 by default), together with the change's
+stages and the own checks of all three configurations. It then runs the
+three sign-offs, of the block, the change and the derivative, side by side
+on ``SIGNOFF_SHARE`` cores each (5 by default, 15 in all). When all three
+pass, it ends with the clock breakdowns of the block and the derivative.
+
 The table below gives the run times of run r13, the release run, which was
 built with ``make signoff`` from a clean checkout into an empty build folder.
 The stages ran with 4 threads, 8 for detailed route and ECO, while other jobs
@@ -542,6 +618,17 @@ comment.
 block. A next block starts from it and fits it again on its own layout
 (``make rc-figures``).
 
+A derivative of a block on another outline keeps the block's files and
+writes only a few of its own. Its design configuration
+(``flow/design_compact.tcl`` here) sources the block's and sets only the
+values that the outline changes (section 6.1). Its sign-off configuration,
+locked limits and feed points stand in ``signoff/`` under the derivative's
+configuration name, and the feed points are written from the derivative's
+own grid. One section at the end of the Makefile instantiates the stage
+template for it (section 2) and names its targets. ``make ci-compact`` runs
+the reuse check against the derivative's configuration and design
+description.
+
 6. Design configuration
 =======================
 
@@ -628,6 +715,13 @@ stages that read them.
    * - ``sram_plan``, ``macro_gap_min``
      - seven SRAMs by instance, column and row, at least 60 um apart
      - floorplan, floorplan check
+   * - ``free_slot_channels``
+     - none
+     - floorplan
+   * - ``ring_pin_span``, ``test_pin_span``, ``clock_pin_at``
+     - ``east_end`` for the ring ports, ``column 3`` for the test ports,
+       ``centre`` for ``clk``
+     - floorplan
    * - ``pin_edges``, ``clock_port``, ``clock_pin_offset``
      - port patterns by edge, ``clk`` within 10% of the south centre
      - floorplan check
@@ -667,6 +761,64 @@ the reason.
      - the PDK's OpenRCX rules by corner, its cell and SRAM layouts, the
        fill layers
      - the PDK's files
+
+6.1 Values of a derivative
+--------------------------
+
+The compact derivative's design configuration, ``flow/design_compact.tcl``,
+sources ``flow/design.tcl`` and then sets exactly the values that its
+smaller outline changes (specification section 14). A pin span
+is the free end east of the last column (``east_end``), a column
+(``column N``, with ``channels`` to take in the channels on both sides) or
+the channel between two columns (``channel N M``), which is as wide as its
+ports need at their 4 um pitch. The table below gives each value that the
+derivative sets, with the block's value and the reason for the change.
+
+.. list-table:: Values of the compact derivative
+   :header-rows: 1
+
+   * - Value
+     - Block
+     - Derivative
+     - Reason
+   * - ``core_utilization``
+     - 0.46
+     - 0.60
+     - the smaller slot of the next chip
+   * - ``frozen_die``
+     - 2,874.08 x 1,447.04 um
+     - 2,515.74 x 1,270.24 um
+     - core of 2,495.50 x 1,248.48 um (459 rows of 5,425 sites) from
+       440,435 um2 of cells and 1,428,814 um2 of SRAM at 60.0%, a die of
+       3,195,573 um2, within the specification's die-area ceiling
+   * - ``sram_plan``
+     - stage 2's delay line in the north slot of column 3
+     - stage 2's delay line in the south slot of column 3
+     - the east end, about 151 um wide, is too short for the 106 ring pins,
+       which need 424 um at their 4 um pitch, so they move over column 3
+   * - ``free_slot_channels``
+     - none
+     - the north slot of column 3
+     - the ring interface and the register bank fill that slot, so the
+       macros that border it keep their channels for their edge pins and
+       buffers (without them the global route of trial t1 overflowed at 168
+       gcell edges)
+   * - ``ring_pin_span``
+     - ``east_end``
+     - ``column 3 channels``, 1,273.50 to 1,874.28 um
+     - the north edge over column 3 and its two channels holds the ring pins
+   * - ``test_pin_span``
+     - ``column 3``
+     - ``channel 2 3``, 84 um centred on the channel, 1,261.75 to
+       1,345.75 um
+     - the test ports stand around ``clk``
+   * - ``clock_pin_at``
+     - ``centre`` of the south edge
+     - ``channel 2 3``, at x = 1,303.64 um, 1.8% of the edge from its centre
+     - the die's centre lies under stage 1's second pulse table
+
+Every other value is the block's, among them the stage guard bands, the
+clock-tree values, the power grid and the spare provision.
 
 7. Clock tree
 =============
