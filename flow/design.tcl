@@ -122,6 +122,10 @@ set cts_setup_band   0.35
 set grt_setup_band   0.25
 set hold_margin      0.10
 
+# Chains of at least this many of repair_timing's own buffers in series are
+# removed after each placement repair (0 for none).
+set repair_chain_limit 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -205,9 +209,13 @@ set sram_plan {
 }
 set macro_gap_min    60.0
 
-# Free slots, by row and column, that keep a channel beside each macro of
-# the row that borders them
-set free_slot_channels {}
+# Width of the outer channels: the macros' distance from the core's west
+# edge and from its south and north edges, in um
+set macro_inset {
+  west   40.0
+  south  40.0
+  north  40.0
+}
 
 # Port sides, by pattern in this order, and the clock port's greatest
 # distance from the centre of its edge, as a share of the edge

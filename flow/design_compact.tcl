@@ -30,16 +30,18 @@ set sram_plan {
   u_cfr2.u_pulse_b.u_ram.u_ram      4       south
 }
 
-# The free north slot of column 3 holds the ring interface and the register
-# bank. The macros beside it keep their channels, since the east-edge pins
-# of stage 1's first pulse table overflowed the global route of trial t1
-# (168 gcells, 28 at that table's north-east corner) once logic filled the
-# slot up to its halo.
-set free_slot_channels {north 3}
-
 # clk enters the south edge in the channel between columns 2 and 3, with
 # the test ports around it, since the die's centre lies under stage 1's
 # second pulse table.
 set ring_pin_span    {column 3 channels}
 set test_pin_span    {channel 2 3}
 set clock_pin_at     {channel 2 3}
+
+# ----------------------------------------------------------------------------
+# Placement repair
+# ----------------------------------------------------------------------------
+
+# Placement repair of trial t3 strung 35 clkbuf_1 cells in series on one
+# path of stage 1's magnitude unit (6.7 ns) and ended 0.58 ns short, so
+# such chains are removed and the path is repaired again.
+set repair_chain_limit 3

@@ -85,11 +85,12 @@ puts [format "floorplan: die            %8.2f x %8.2f um" $die_x1 $die_y1]
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The macros stand 40 um inside the core rather than flush with its edge,
-# because port 0 and some port 1 address pins face the outer channel. The
-# channel rows, 32 um wide once the halo is taken off, are long enough for
-# taps.
-set inset       40.0
+# The macros stand inside the core rather than flush with its edge, because
+# port 0 and some port 1 address pins face the outer channel. The channel
+# rows, 32 um wide at an inset of 40 um once the halo is taken off, are long
+# enough for taps. The design configuration gives the inset of the west
+# edge and of each row.
+set inset       [dict get $macro_inset west]
 # Half a site of rounding on each side still leaves 60 um between macros.
 set macro_gap   60.5
 set macro_halo  8.0
@@ -151,12 +152,12 @@ foreach entry $srams {
   set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
   if {$row eq "south"} {
     set orient R0
-    set top    [expr {$core_y0 + $inset + $height}]
+    set top    [expr {$core_y0 + [dict get $macro_inset south] + $height}]
     set top    [expr {round(($top - $gcell_shift) / $gcell_size) * $gcell_size + $gcell_shift}]
     set y      [expr {$top - $height}]
   } else {
     set orient MX
-    set bottom [expr {$core_y1 - $inset - $height}]
+    set bottom [expr {$core_y1 - [dict get $macro_inset north] - $height}]
     set y      [expr {round(($bottom + $gcell_shift) / $gcell_size) * $gcell_size - $gcell_shift}]
   }
   $inst setOrient $orient
@@ -217,30 +218,6 @@ foreach row {north south} {
     set y1 [um [expr {max([$west_box yMax], [$east_box yMax])}]]
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
     puts [format "floorplan: soft blockage  %-5s columns %d-%d (%8.2f %8.2f) to (%8.2f %8.2f)" $row $west_column $east_column $x0 $y0 $x1 $y1]
-  }
-}
-
-# A free slot of a row keeps a channel beside each macro of the row that
-# borders it, because that macro's edge pins and their buffers need the
-# room that a macro in the slot would have left them.
-foreach {row column} $free_slot_channels {
-  set slot_x0 [dict get $column_x $column]
-  set slot_x1 [expr {$slot_x0 + [dict get $column_width $column]}]
-  foreach entry $srams {
-    lassign $entry inst other side
-    if {$side ne $row || abs($other - $column) != 1} continue
-    set box [$inst getBBox]
-    if {$other < $column} {
-      set x0 [um [$box xMax]]
-      set x1 $slot_x0
-    } else {
-      set x0 $slot_x1
-      set x1 [um [$box xMin]]
-    }
-    set y0 [um [$box yMin]]
-    set y1 [um [$box yMax]]
-    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
-    puts [format "floorplan: soft blockage  %-5s slot %d beside column %d (%8.2f %8.2f) to (%8.2f %8.2f)" $row $column $other $x0 $y0 $x1 $y1]
   }
 }
 

@@ -80,6 +80,10 @@ set repair_margin [expr {$setup_margin + $place_band_extra}]
 foreach pass {1 2} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $repair_margin -repair_tns 100
+  if {[remove_repair_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -skip_buffering
+  }
   detailed_placement
 }
 check_placement -verbose

@@ -138,3 +138,48 @@ proc save_stage {name} {
   write_db [file join $::results_dir $name.odb]
   puts "saved [file join $::results_dir $name.odb]"
 }
+
+# repair_timing can string its own buffers in series, each driving the next
+# alone, on one path and then fail on it. A chain of at least
+# repair_chain_limit of them (0 for none) is removed, and the caller
+# repairs again without buffering.
+proc remove_repair_chains {} {
+  if {$::repair_chain_limit <= 0} {
+    return 0
+  }
+  set next [dict create]
+  set fed  [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set fed [[lindex $loads 0] getName] 1
+    }
+  }
+  set removed {}
+  set chains 0
+  dict for {head following} $next {
+    if {[dict exists $fed $head]} continue
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $::repair_chain_limit} {
+      lappend removed {*}$chain
+      incr chains
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "repair chains: $chains chains of at least $::repair_chain_limit buffers, [llength $removed] buffers removed"
+  return [llength $removed]
+}
