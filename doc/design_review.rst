@@ -654,11 +654,14 @@ its severity, the fix and the run or test that covers it.
      - the derivative's tree stage from trial t2 on, and the block's tree
        stage, which never copied one
    * - C8
-     - With logic in the free north slot up to its halo, the global route
-       of trial t1 left 168 overflowing gcell edges, 28 of them at the
-       north-east corner of stage 1's first pulse table, whose east-edge
-       pins face the slot.
+     - At the block's placement density of 0.50 and outer channels of
+       40 um, the global route of trial t1 left 168 overflowing gcell
+       edges, most of them in the north channel, where the port 0 buses of
+       the sine table and stage 1's pulse table A run east to the register
+       bank in the free north slot. Soft-blocked channels beside that slot
+       (trial t3) raised it to 571, and a north channel of 60 um alone
+       (trial t6) to 1,059.
      - serious
-     - The macros that border the free slot keep soft-blocked channels
-       beside it (section 14.3).
-     - the global route of the derivative's later trials
+     - A north channel of 60 um and a placement density of 0.55 (section
+       14.3).
+     - the global route of trial t7 (no overflow) and of the release run

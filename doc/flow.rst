@@ -715,8 +715,8 @@ stages that read them.
    * - ``sram_plan``, ``macro_gap_min``
      - seven SRAMs by instance, column and row, at least 60 um apart
      - floorplan, floorplan check
-   * - ``free_slot_channels``
-     - none
+   * - ``macro_inset``
+     - 40 um from the core's west, south and north edges
      - floorplan
    * - ``ring_pin_span``, ``test_pin_span``, ``clock_pin_at``
      - ``east_end`` for the ring ports, ``column 3`` for the test ports,
@@ -796,13 +796,22 @@ derivative sets, with the block's value and the reason for the change.
      - stage 2's delay line in the south slot of column 3
      - the east end, about 151 um wide, is too short for the 106 ring pins,
        which need 424 um at their 4 um pitch, so they move over column 3
-   * - ``free_slot_channels``
-     - none
-     - the north slot of column 3
-     - the ring interface and the register bank fill that slot, so the
-       macros that border it keep their channels for their edge pins and
-       buffers (without them the global route of trial t1 overflowed at 168
-       gcell edges)
+   * - ``macro_inset``
+     - 40 um west, south and north
+     - 40 um west and south, 60 um north
+     - the port 0 buses of the sine table and stage 1's pulse table A run
+       east along the north channel to the register bank in the free north
+       slot of column 3 (section 6.2)
+   * - ``place_density``
+     - 0.50
+     - 0.55
+     - at 0.50 the logic spilled into the outer channels and the
+       south-west pocket beside stage 1's delay line (section 6.2)
+   * - ``repair_chain_limit``
+     - 0, none removed
+     - 3
+     - placement repair strung 35 ``clkbuf_1`` cells in series on one path
+       of stage 1's magnitude unit (trial t3)
    * - ``ring_pin_span``
      - ``east_end``
      - ``column 3 channels``, 1,273.50 to 1,874.28 um
@@ -819,6 +828,53 @@ derivative sets, with the block's value and the reason for the change.
 
 Every other value is the block's, among them the stage guard bands, the
 clock-tree values, the power grid and the spare provision.
+
+6.2 Floorplan trials of the derivative
+--------------------------------------
+
+The derivative's floorplan values were judged at global route, with the
+block's layer adjustments. The table below gives the global-route overflow
+of each trial that reached it (run record of release 1.5). Trial t5 differs
+from t1 only in the clock tree.
+
+.. list-table:: Global-route overflow of the derivative's trials
+   :header-rows: 1
+
+   * - Trial
+     - North inset (um)
+     - Placement density
+     - Other
+     - Overflowing gcell edges
+   * - t1
+     - 40
+     - 0.50
+     - a clock port's buffer copied by the tree stage
+     - 168
+   * - t3
+     - 40
+     - 0.50
+     - soft-blocked channels beside the macros that border the free north
+       slot
+     - 571
+   * - t5
+     - 40
+     - 0.50
+     -
+     - 229
+   * - t6
+     - 60
+     - 0.50
+     -
+     - 1,059
+   * - t7
+     - 60
+     - 0.55
+     -
+     - 0
+
+Only t7 was free of overflow. A density of 0.55 with the north inset of
+40 um was not tried, so the share of each value in t7's result is not
+known.
 
 7. Clock tree
 =============

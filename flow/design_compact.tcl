@@ -30,6 +30,19 @@ set sram_plan {
   u_cfr2.u_pulse_b.u_ram.u_ram      4       south
 }
 
+# The outer channel along the north edge is widened to 60 um, and global
+# placement packs to 0.55, since at the block's 0.50 the logic filled the
+# outer channels and the south-west pocket beside stage 1's delay line, where
+# the SRAMs' port 0 buses run. Global route of trial t5 (the block's values)
+# overflowed 229 gcell edges, most in the north channel, that of t6 (north
+# channel alone) 1,059, and that of t7 (both) none.
+set macro_inset {
+  west   40.0
+  south  40.0
+  north  60.0
+}
+set place_density    0.55
+
 # clk enters the south edge in the channel between columns 2 and 3, with
 # the test ports around it, since the die's centre lies under stage 1's
 # second pulse table.
