@@ -496,7 +496,8 @@ DERIV_SIGNOFF        = signoff run signoff/$(DERIV_NAME).toml
 $(eval $(call layout_stages,$(DERIV_RESULTS),$(DERIV_STAMPS),$(DERIV_ENV),$(DERIV_SETTINGS),$(ECO_NETLIST),$(DERIV_THREADS),$(DERIV_ROUTE_THREADS),$(ECO_SOURCES)/design.json))
 
 .PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-gds compact-views \
-        compact-check-views compact-power-sources compact-own-checks compact-clock-breakdown ci-compact
+        compact-check-views compact-power-sources compact-own-checks compact-clock-breakdown ci-compact \
+        compact-rc-figures
 
 compact-floorplan: $(DERIV_RESULTS)/2_floorplan.odb
 compact-place: $(DERIV_RESULTS)/5_place.odb
@@ -537,3 +538,9 @@ ci-compact: eco-synth
 	$(DERIV_SIGNOFF) --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_compact
 	DESIGN_TCL=$(DERIV_CONFIG) DESIGN_JSON=$(ECO_SOURCES)/design.json python3 scripts/check_reuse.py
 	$(MAKE) compact-power-sources
+
+# Requirement 4 and 5 figures on the derivative's final layout, with the
+# block's fitted RC table as handed over (not in CI)
+compact-rc-figures: $(DERIV_RESULTS)/6_final.odb
+	$(DERIV_ENV) RC_DIR=build/rc_$(DERIVATIVE) tclsh scripts/stage_drift.tcl
+	$(DERIV_ENV) RC_DIR=build/rc_$(DERIVATIVE) tclsh scripts/rc_correlation.tcl

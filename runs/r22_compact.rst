@@ -1,0 +1,159 @@
+.. ============================================================================
+.. r22_compact.rst    Release 1.5, compact derivative
+.. ============================================================================
+
+==========================================
+r22: release 1.5, the compact derivative
+==========================================
+
+1. What was run
+===============
+
+Release 1.5 lays out release 1.4's function in full on an outline sized at
+60% starting utilization, as the configuration ``percale_cfr_compact``
+(specification section 14). Its sources are the frozen RTL with the patches
+of ``eco/mute`` applied to a copy, and its netlist is that copy's
+synthesis. It is built by the block's stage scripts from its own design
+configuration, ``flow/design_compact.tcl``.
+
+The following was run in this work:
+
+- trials t1 to t7 of the derivative's floorplan and placement, each judged
+  at placement, the clock tree or global route, in build folders of their
+  own from the patched synthesis of release 1.4's build (section 2);
+- the block's floorplan stage after each change of the floorplan script,
+  compared with r21's database (section 3);
+- the development run d25, trial t7 continued to GDS and signed off
+  (section 4);
+- the release run r22, one ``make signoff SIGNOFF_FLAGS=--record`` from a
+  fresh clone into an empty build folder (section 5).
+
+2. Floorplan and placement trials
+=================================
+
+The trials ran the stages of the Makefile by hand, 4 threads each, two or
+three side by side. The table below gives what each trial changed and what
+it found. Overflow is the global router's count of overflowing gcell edges
+after its 30 extra iterations, with the block's layer adjustments.
+
+.. list-table:: Trials of the derivative
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Placement setup (ns)
+     - Tree setup (ns), ``clk`` skew ss / ff at the tree stage (ns)
+     - Global-route overflow
+   * - t1
+     - the block's values, with stage 2's delay line in column 3 south,
+       ring ports over column 3, ``clk`` in channel 2-3
+     - +0.711
+     - +0.449, 0.714 / 0.343
+     - 168 (met1 24, met2 80, met3 49, met4 15)
+   * - t2
+     - t1's placement, tree stage without copying a port's buffer
+     - as t1
+     - +0.427, 0.476 / 0.235
+     - not run
+   * - t3
+     - soft-blocked channels beside the two macros that border the free
+       north slot
+     - -0.582
+     - -0.600
+     - 571
+   * - t4
+     - t3's grid, buffer chains of placement repair removed
+     - +0.798
+     - not run
+     - not run
+   * - t5
+     - t1's values with the fixes of t2 and t4
+     - +0.711
+     - +0.427, 0.476 / 0.235
+     - 229
+   * - t6
+     - t5 with a north outer channel of 60 um
+     - +0.770
+     - +0.347, 0.624 / 0.304
+     - 1,059
+   * - t7
+     - t6 with a placement density of 0.55
+     - +0.745
+     - +0.379, 0.684 / 0.337
+     - 0
+
+Trial t1 placed at +0.711 ns against the 0.70 ns band, and the picture
+shows logic in the free north slot of column 3 under the ring pins, in the
+street, and thinly in the outer channels.
+
+.. image:: reports/r22_t1_place.png
+
+Its tree stage copied the ``clk`` port's own buffer, because the buffer's
+net read 0.304 ns against the 0.30 ns target, and the copy's input hung on
+the port's net 820 um from the pin::
+
+  cts: net33855 at 0.304 ns: 1 of 2 loads moved to clock_port_clk33856_copy
+  clk                                     0.50    1.37   -0.87 (VIOLATED)
+
+The copy loop now passes over a driver fed from a port (trial t2: no copy,
+skew at the tree stage 0.476 ns at ss and 0.235 ns at ff). The block never
+copied a port's buffer, so its tree is unchanged.
+
+t1's global route overflowed at 168 edges, 28 of them at the north-east
+corner of stage 1's pulse table A and most of the rest in the north outer
+channel and along the street-facing edges of the south macros. The nets
+there are the ring buses of the sine table and of stage 1's pulse table A
+(``sincos_tbl_rdata``, ``stage1_tbl_rdata``, ``ring_rdata_a`` and the
+SRAM pin buffers of port 0), which leave port 0 on the macros' north faces
+and run east along the 41 um of rows of the north channel to the register
+bank in the free slot.
+
+Trial t3 gave the two macros that border the free slot soft-blocked
+channels, as if the slot held a macro. It made things worse. The ring logic
+moved away from the slot's west side, stage 1's magnitude unit was pushed
+into the south-west pocket beside stage 1's delay line and into the south
+channel, and overflow rose to 571 edges.
+
+.. image:: reports/r22_t3_place.png
+
+t3's placement also ended at -0.582 ns, because repair_timing strung 35
+``clkbuf_1`` cells in series on one path of the magnitude unit (6.7 ns of
+delay, ``rebuffer32447`` to ``rebuffer32481``). Trial t4 ran t3's placement
+again with such chains removed after each repair pass, followed by a
+repair without buffering: 51 and then 17 buffers were removed and the
+placement ended at +0.798 ns. The derivative's configuration sets the chain
+limit to 3. The block's limit is 0, so no chain is looked for, and none of
+3 or more stands in any of its stage databases.
+
+The channels were taken out again for t5, which is t1 with the fixes of t2
+and t4 (no chain was found). Its global route overflowed at 229 edges,
+again mostly in the north channel. Trial t6 widened the north channel to
+60 um, which lowers the street from 350 um to 336 um, and overflowed at
+1,059 edges, now spread over the street and the north channel beside
+stage 1's pulse table A.
+
+.. image:: reports/r22_t6_place.png
+
+Trial t7 added a placement density of 0.55 to t6. The denser target keeps
+the logic in the street and the free slot, so that the outer channels and
+the south-west pocket are left to the port 0 wiring, and global route
+ended with no overflow at 38.6% usage. After the stage's repair setup was
++0.345 ns at ss against the 0.25 ns band and hold +0.103 ns at ff. A
+density of 0.55 with the 40 um north channel was not tried, so the share
+of each value in t7's result is not known.
+
+.. image:: reports/r22_t7_place.png
+
+The pictures are the placed databases, drawn by
+``scripts/layout_picture.tcl`` at 1,000 pixels and reduced to 600 by
+ImageMagick's ``convert -resize 600x -colors 32``.
+
+3. The block's floorplan after each change
+==========================================
+
+The floorplan script gained the port spans, the clock pin's place and the
+outer-channel insets from the design configuration. After each change the
+block's floorplan stage ran into a scratch folder and its database was
+compared with r21's: it was equal byte for byte each time. The placement
+script's chain removal is off for the block, and the tree stage's port-buffer
+rule matches no net of the block's tree (no port buffer was copied on r21).
