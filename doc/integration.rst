@@ -684,3 +684,87 @@ parasitics and the constraints views are the change's own, and ``make
 eco-check-views`` checks each against the others as for the base (section
 12). The GDS differs from release 1.3's on mcon, met1, via, met2, via2 and
 met3 only.
+
+15. Compact derivative
+======================
+
+Release 1.5 adds ``percale_cfr_compact``, release 1.4's function laid out
+in full on a smaller outline (specification section 14). Its ports, port
+budgets, clocks, modes, register map and scan structure are those of
+release 1.4, and its views are built by ``make compact-views`` into the
+``views`` folder of ``build/percale_cfr_compact``, with the same file and
+cell names as the block's (``percale_cfr``). A chip holds either the block
+or the derivative, never both, since the two abstracts name one cell.
+
+15.1 Outline and abstract
+-------------------------
+
+The die is 2,515.74 um by 1,270.24 um (3.196 mm2), with the core 10.12 um
+inside the west and east edges and 10.88 um inside the south and north
+edges, as on the block. The abstract differs from the block's in its size,
+its pin positions and its supply pins. It obstructs li1 and met1 to met5
+over the whole outline apart from the pin shapes, as the block's does
+(section 9), and the pin layers are the block's.
+
+15.2 Pins
+---------
+
+The pins stand on the block's edges in the block's groups, at the positions
+that the smaller outline gives them. The table below gives each group's
+span along its edge, from the floorplan, with the block's for comparison.
+The ring group and ``clk`` move, and the chip's wiring to them must follow.
+
+.. list-table:: Pin groups of the derivative
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Derivative
+     - Block
+   * - carrier input (``car_*``)
+     - west
+     - centred on the street, ``car_valid`` at y = 669.46 um
+     - centred on the street, ``car_valid`` at y = 695.98 um
+   * - composite output (``dac_*``)
+     - east
+     - centred on the street, ``dac_valid`` at y = 665.38 um
+     - centred on the street, ``dac_valid`` at y = 691.90 um
+   * - ring (``ring_*``)
+     - north
+     - over column 3 and its channels, 1,273.50 to 1,874.28 um
+     - over the east end
+   * - ``clk``
+     - south
+     - x = 1,303.64 um, in the channel between columns 2 and 3
+     - x = 1,437.04 um, the edge's centre
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 1,261.75 to 1,345.75 um, around ``clk``
+     - over the free south slot of column 3
+
+15.3 Power
+----------
+
+The supply pins are the met5 straps, 3.2 um wide at a pitch of 27.2 um, 45
+of ``vccd1`` and 46 of ``vssd1``, running the full width of the die. The
+chip's met5 straps join them at the west edge (x = 1.600 um at the strap
+centre line) and at the east edge (x = 2,514.140 um). The drop analysis
+feeds each rail at both ends of every strap from the list in
+``signoff/percale_cfr_compact.power.toml``, which ``make
+compact-power-sources`` writes from the derivative's own grid and compares
+with the committed list. The block's 3% limit on each rail and the 6 mW for
+each SRAM are kept.
+
+15.4 Scan chains and spares
+---------------------------
+
+The derivative has the block's chains by clock: eight on ``clk`` and one on
+``ring_clk``, each on its own ``scan_in`` and ``scan_out`` bit. The
+``MUTE`` register is synthesized logic on a ``clk`` chain. The chains are
+stitched by placement, so their lengths follow the derivative's layout, and
+the placement stage writes them to ``reports/scan_chains.txt`` in its
+folder.
+
+The derivative carries the block's spare provision (section 13), on its own
+lattice: 138 islands of the nine functions and two tie cells each, named as
+on the block.

@@ -126,6 +126,10 @@ set hold_margin      0.10
 # removed after each placement repair (0 for none).
 set repair_chain_limit 0
 
+# The antenna repair's own incremental routes may end congested (1), or the
+# repair stops with GRT-0232 on a congested route (0).
+set antenna_allow_congestion 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

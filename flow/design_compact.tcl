@@ -58,3 +58,13 @@ set clock_pin_at     {channel 2 3}
 # path of stage 1's magnitude unit (6.7 ns) and ended 0.58 ns short, so
 # such chains are removed and the path is repaired again.
 set repair_chain_limit 3
+
+# ----------------------------------------------------------------------------
+# Antenna repair
+# ----------------------------------------------------------------------------
+
+# The antenna stage routes the repaired design again from the start, and on
+# the release run r22 that route ended with 35 overflowing gcell edges,
+# after which the repair's second round stopped with GRT-0232. The repair's
+# routes may end congested, and the detailed router clears the rest.
+set antenna_allow_congestion 1

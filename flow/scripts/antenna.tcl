@@ -18,8 +18,17 @@ dict for {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Where the configuration lets the repair's own routes end congested, the
+# first route also reports its congestion.
+set route_report {}
+set repair_congestion {}
+if {$antenna_allow_congestion} {
+  set route_report [list -congestion_report_file $reports_dir/congestion_antenna.rpt -verbose]
+  set repair_congestion -allow_congestion
+}
+
 pin_access
-global_route -congestion_iterations 30 -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion {*}$route_report
 puts "antenna: [check_antennas] nets before repair"
 
 # ----------------------------------------------------------------------------
@@ -39,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 unset_dont_touch [get_nets $sram_nets]
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 {*}$repair_congestion
 set_dont_touch [get_nets $sram_nets]
 
 # ----------------------------------------------------------------------------
