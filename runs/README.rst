@@ -274,6 +274,60 @@ without the SRAMs.
      - 0
      - 0 (sign-off)
      - 657,304 signed
+   * - t1
+     - 6f0a4c6
+     - derivative trial: the block's values on the 60% outline; the tree stage copied the ``clk`` port's buffer (1.37 ns at the port), global route overflowed
+     - +0.711 placed
+     - 0
+     - +0.050 placed
+     - 168
+     - not routed
+     - 625,462 placed
+   * - t3
+     - ef95133
+     - derivative trial: soft-blocked channels beside the free north slot; placement repair strung 35 ``clkbuf_1`` in series
+     - -0.582 placed
+     - -0.582
+     - not read
+     - 571
+     - not routed
+     - 626,723 placed
+   * - t5
+     - 0ac59db
+     - derivative trial: t1 with the tree and chain fixes
+     - +0.711 placed
+     - 0
+     - +0.101 at the tree
+     - 229
+     - not routed
+     - 625,462 placed
+   * - t6
+     - 0ac59db
+     - derivative trial: t5 with a north outer channel of 60 um
+     - +0.770 placed
+     - 0
+     - +0.100 at the tree
+     - 1,059
+     - not routed
+     - 627,741 placed
+   * - t7
+     - 31066fd
+     - derivative trial: t6 with a placement density of 0.55
+     - +0.345 at global route
+     - 0
+     - +0.103 at global route
+     - 0
+     - not routed
+     - 616,870 placed
+   * - r22
+     - 31066fd
+     - release run of 1.5, clean build from a fresh clone; the block rebuilt to detailed routing (equal to r21 but for the global-route database, which equals r20's); stopped in the derivative's antenna stage (GRT-0232), no sign-off
+     - block as r21; derivative +0.345 at global route
+     - 0
+     - derivative +0.103 at global route
+     - derivative 0 at global route, congested in the antenna stage
+     - not reached
+     - as t7
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
@@ -284,7 +338,8 @@ failed sign-off, in ``r15_clock_power.rst``; r16 and r17, the release runs
 of its second clock tree, in ``r16_release.rst``; the trials t29 and t30
 and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; b14, d21
 to d24, the trials e1 to e11 and the release run r21 of release 1.4 in
-``r21_mute.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+``r21_mute.rst``; the derivative's trials t1 to t7, the release run r22 and
+the development run d25 of release 1.5 in ``r22_compact.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt`` and ``reports/r20_stages.txt``, worst paths by
 mode and corner in ``reports/r11_worst_paths.txt``,
 ``reports/r13_worst_paths.txt``, ``reports/r17_worst_paths.txt`` and

@@ -23,10 +23,11 @@ The following was run in this work:
   own from the patched synthesis of release 1.4's build (section 2);
 - the block's floorplan stage after each change of the floorplan script,
   compared with r21's database (section 3);
-- the development run d25, trial t7 continued to GDS and signed off
-  (section 4);
 - the release run r22, one ``make signoff SIGNOFF_FLAGS=--record`` from a
-  fresh clone into an empty build folder (section 5).
+  fresh clone into an empty build folder, which stopped in the
+  derivative's antenna stage (section 4);
+- the development run d25, r22's global-route database of the derivative
+  taken on through the mended antenna stage (section 5).
 
 2. Floorplan and placement trials
 =================================
@@ -157,3 +158,85 @@ block's floorplan stage ran into a scratch folder and its database was
 compared with r21's: it was equal byte for byte each time. The placement
 script's chain removal is off for the block, and the tree stage's port-buffer
 rule matches no net of the block's tree (no port buffer was copied on r21).
+
+4. Release run r22
+==================
+
+Run r22 was one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``31066fd`` with an empty build folder and the locked limits and
+testbench beside it, started at 22:04. It built the block's layout and the
+derivative's side by side (``LAYOUT_JOBS`` of 2). The table below gives the
+end of each stage, from the times of the databases.
+
+.. list-table:: Stage ends of r22
+   :header-rows: 1
+
+   * - Stage
+     - Block
+     - Derivative
+   * - synthesis (block, patched copy)
+     - 22:08:05
+     - 22:08:12
+   * - floorplan, scan, grid
+     - 22:08:42
+     - 22:08:44
+   * - placement
+     - 22:19:46
+     - 22:18:49
+   * - SRAM pin buffers
+     - 22:20:17
+     - 22:19:20
+   * - clock tree
+     - 22:25:08
+     - 22:24:16
+   * - global route
+     - 23:00:36
+     - 22:53:08
+   * - antenna
+     - 23:14:30
+     - stopped at 23:18
+   * - detailed route
+     - 23:57:40
+     - not reached
+
+The derivative's antenna stage routed the repaired design again from the
+start, and that route ended congested (``GRT-0115``; 35 overflowing gcell
+edges when run again in d25). The repair then stopped in its second round::
+
+  [INFO GRT-0015] Inserted 1612 diodes.
+  [INFO GRT-0012] Found 102 antenna violations.
+  [INFO GRT-0302] Inserted 13 jumpers for 12 nets.
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage's own routes carry ``-allow_congestion``, but the repair's
+incremental routes did not. ``make`` let the block's detailed route finish
+and then stopped, at 23:57, with no sign-off run.
+
+The block's results were set against r21's with ``scripts/stage_md5.sh``.
+Every result from synthesis to the clock tree, the antenna database and the
+routed database equals r21's byte for byte. The global-route database
+differs from r21's and equals r20's (``402508a3``), so the 8-byte
+difference between r20 and r21 in that database does not come from the
+sources: the same inputs give either form from run to run, and the next
+stage's database is the same from both.
+
+The derivative's results equal those of trial t7 byte for byte through the
+clock tree, and its global route gave t7's figures to the last digit (no
+overflow, setup +0.345 ns, hold +0.103 ns).
+
+5. Development run d25
+======================
+
+The antenna stage now passes ``-allow_congestion`` to the repair, and asks
+the first route for a congestion report, where the design configuration
+sets ``antenna_allow_congestion`` (the derivative). The flag is not set for
+the block, because it changed the block's antenna database: run again on
+r22's global-route database, the block's stage with the flag gave one more
+diode and 2,856 differing DEF lines, where the stage's own commands gave
+r20's database byte for byte.
+
+Run d25 took r22's global-route database of the derivative through the
+antenna stage with the flag. Its first route overflowed at 35 gcell edges
+(met3 29, met4 5, met2 1) at 39.2% usage, the repair ended with 12 nets
+for the detailed router, and setup was +0.330 ns at ss against the 0.25 ns
+band, hold +0.102 ns at ff.

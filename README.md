@@ -15,6 +15,56 @@ to met4 and the SRAMs; the met5 grid is hidden), made by
 `scripts/layout_picture.tcl`. The spare islands of the same layout are
 marked in `runs/reports/r20_spares.png`.
 
+## Release 1.5 (in progress)
+
+Release 1.5 adds a compact derivative, `percale_cfr_compact`: release 1.4's
+function (the frozen RTL with the patches of `eco/mute` applied to a copy,
+and that copy's synthesis) laid out in full on an outline sized at 60%
+starting utilization (specification section 14, run record
+`runs/r22_compact.rst`). Its die is 2,515.74 x 1,270.24 um (3.196 mm2, 23%
+less than the block's 4.159 mm2, within the specification's ceiling of
+3.21 mm2). It is built by the block's stage scripts from a design
+configuration of its own, `flow/design_compact.tcl`, which takes every
+value of the block's and sets only those that the outline changes (flow
+datasheet, section 6.1), and it has its own sign-off configuration,
+`signoff/percale_cfr_compact.toml`, with its locked limits and its own feed
+points. Stage 2's delay line moves to the free south slot of column 3, the
+ring pins take the north edge over the free north slot, and `clk` enters
+the south edge in the channel between columns 2 and 3. The block and the
+change build as before, and `make signoff` builds the block's layout and
+the derivative's side by side and signs off all three configurations on
+five cores each.
+
+**Not signed off yet.** The release run r22 (one `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of commit `31066fd`, started at
+22:04) stopped at 23:57 in the derivative's antenna stage: the repair's own
+incremental route ended congested and stopped with GRT-0232. It had rebuilt
+the block up to detailed routing first, and every stage database of the
+block equals release 1.4's (r21) byte for byte, except the global-route
+database, which equals release 1.3's (r20) instead, so the 8-byte
+difference between r20 and r21 changes from run to run. The antenna stage
+now lets the derivative's repair routes end congested (commit `bfbe229`),
+and the block keeps its commands.
+
+The derivative's floorplan was judged at global route over seven trials
+(run record r22, section 2). The last one, t7, has a north outer channel of
+60 um and a placement density of 0.55, and its global route had no
+overflow (229 gcell edges with the block's values), with setup +0.345 ns at
+ss against the 0.25 ns band and hold +0.103 ns at ff.
+
+| Target of release 1.5 | Required | Derivative | Release 1.4 (r21) |
+|---|---|---|---|
+| Die area | at most 3.21e6 um2 | 3,195,573 um2 (2,515.74 x 1,270.24 um) | 4,158,909 um2 |
+| Utilization at the floorplan | 60% | 60.00% | 46.00% |
+| Placement setup at ss (band 0.70 ns) | met | +0.745 ns (t7, r22) | +0.788 ns |
+| Tree setup at ss (band 0.35 ns) | met | +0.379 ns (t7, r22) | +0.429 ns |
+| Global-route setup at ss (band 0.25 ns) | met | +0.345 ns (t7, r22) | +0.334 ns |
+| Global-route overflow | none | none, 38.6% usage (t7, r22) | none, 24.71% |
+| Antenna stage setup at ss / hold at ff | reported | +0.330 / +0.102 ns, 12 nets left for the router (run d25) | reported in r21 |
+| Skew of `clk` at ss / ff at the tree stage | 0.50 / 0.25 ns | 0.684 / 0.337 ns (t7, missed) | 0.530 / 0.202 ns |
+| Sign-off of the derivative | SIGNOFF PASS | not yet run | not applicable |
+| Block rebuilt from its sources | r21's results | equal to detailed routing (r22) | not applicable |
+
 ## Release 1.4
 
 Release 1.4 adds a transmit mute, `CONTROL[6]` (`MUTE`), which sends zeros
