@@ -575,7 +575,7 @@ only evidence of it.
 
 The plan of the compact derivative (specification section 14) was reviewed
 before the derivative was built. Findings C1 to C6 are that review's, and
-C7 and C8 were found while the derivative was built. Each gives the case,
+C7 to C10 were found while the derivative was built. Each gives the case,
 its severity, the fix and the run or test that covers it.
 
 .. list-table:: Findings on the compact derivative
@@ -665,3 +665,25 @@ its severity, the fix and the run or test that covers it.
      - A north channel of 60 um and a placement density of 0.55 (section
        14.3).
      - the global route of trial t7 (no overflow) and of the release run
+   * - C9
+     - Placement repair of trial t3 strung 35 ``clkbuf_1`` cells of its own
+       in series on one path of stage 1's magnitude unit (6.7 ns) and ended
+       at -0.582 ns.
+     - serious
+     - Chains of three or more of the repair's own buffers are removed
+       after each placement repair pass, and the path is repaired again
+       without buffering (the derivative's configuration; the block's
+       stage databases hold no such chain).
+     - trial t4 (+0.798 ns after removing 51 and 17 buffers), and every
+       later trial
+   * - C10
+     - The antenna stage routes the repaired design again from the start,
+       and the derivative's route there ended congested. The repair's own
+       incremental routes did not allow congestion, so its second round
+       stopped with GRT-0232 and the release run ended without a sign-off.
+     - serious
+     - The derivative's repair routes may end congested, and its first
+       route reports the congestion. The block keeps the stage's commands,
+       since the flag changed its antenna database.
+     - run d25 (35 overflowing gcell edges, repair down to 12 nets); the
+       block's antenna stage, rebuilt to r20's database with its commands
