@@ -718,6 +718,12 @@ stages that read them.
    * - ``macro_inset``
      - 40 um from the core's west, south and north edges
      - floorplan
+   * - ``repair_chain_limit``
+     - 0, no chain removed
+     - placement
+   * - ``antenna_allow_congestion``
+     - 0, the repair's routes must end without congestion
+     - antenna
    * - ``ring_pin_span``, ``test_pin_span``, ``clock_pin_at``
      - ``east_end`` for the ring ports, ``column 3`` for the test ports,
        ``centre`` for ``clk``
@@ -767,7 +773,8 @@ the reason.
 
 The compact derivative's design configuration, ``flow/design_compact.tcl``,
 sources ``flow/design.tcl`` and then sets exactly the values that its
-smaller outline changes (specification section 14). A pin span
+smaller outline changes (specification section 14), and the repair settings
+that its trials showed it needs. A pin span
 is the free end east of the last column (``east_end``), a column
 (``column N``, with ``channels`` to take in the channels on both sides) or
 the channel between two columns (``channel N M``), which is as wide as its
@@ -812,6 +819,12 @@ derivative sets, with the block's value and the reason for the change.
      - 3
      - placement repair strung 35 ``clkbuf_1`` cells in series on one path
        of stage 1's magnitude unit (trial t3)
+   * - ``antenna_allow_congestion``
+     - 0
+     - 1
+     - the antenna stage's first route of the repaired design ended
+       congested, and the repair's second round stopped with GRT-0232
+       (release run r22)
    * - ``ring_pin_span``
      - ``east_end``
      - ``column 3 channels``, 1,273.50 to 1,874.28 um
