@@ -411,6 +411,17 @@ design and bench checks and compares each verdict with the one expected,
 and `make eco-mutant-faults` shows that comparison failing when a mutant
 that meets the specification is expected to be caught.
 
+The compact derivative of release 1.5 has targets of its own (flow
+datasheet, section 2): `make compact-gds` builds its layout from the
+change's patched synthesis with `flow/design_compact.tcl`, `make
+compact-views` and `make compact-check-views` build and check its views,
+`make compact-power-sources` compares its feed points with its grid, `make
+compact-own-checks` runs the project's own checks on its final layout, and
+`make compact-rc-figures` gives its stage drift and RC correlation. `make
+ci` ends with `make ci-compact`, its lock and design checks, the reuse
+check against its configuration, and its floorplan and grid against its
+feed points.
+
 A release is rebuilt from its commit: `git checkout COMMIT` in a clean
 clone, then `make signoff` (or `make gds` for the layout alone).
 
@@ -425,7 +436,7 @@ Python 3 with NumPy, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, halfband design, case generator |
 | `sim/models/` | simulation models of the SRAMs and the clock gate |
-| `flow/` | the block's design configuration (`design.tcl`), synthesis configuration, floorplan and constraints |
+| `flow/` | the block's design configuration (`design.tcl`), the derivative's (`design_compact.tcl`), synthesis configuration, floorplan and constraints |
 | `flow/platform/`, `flow/scripts/` | technology set-up and stage scripts, reused by any sky130 block |
 | `scripts/` | the project's own checks and figures, reused by any sky130 block |
 | `tests/` | generated stimulus and expected data (`cases/`), the reset simulation and the bench at other generator counts |
