@@ -19,8 +19,9 @@ detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again, so each round of diodes is
 # routed afresh.
+set repair_congestion [expr {$antenna_allow_congestion ? "-allow_congestion" : ""}]
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  repair_antennas {*}$repair_congestion
   detailed_route {*}$route_args
 }
 
