@@ -240,3 +240,41 @@ antenna stage with the flag. Its first route overflowed at 35 gcell edges
 (met3 29, met4 5, met2 1) at 39.2% usage, the repair ended with 12 nets
 for the detailed router, and setup was +0.330 ns at ss against the 0.25 ns
 band, hold +0.102 ns at ff.
+
+The detailed route of d25 ran on 6 threads, as the derivative's
+configuration pins them, and reached no violation in its first pass after
+1 h 05 min. The table below gives the router's count after each iteration,
+against the block's in r22 (8 threads, 43 min for the whole stage).
+
+.. list-table:: Detailed-route violations by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Derivative, d25
+     - Block, r22
+   * - 0
+     - 35,652
+     - 29,019
+   * - 1
+     - 15,017
+     - 11,374
+   * - 2
+     - 14,124
+     - 10,034
+   * - 3
+     - 2,413
+     - 1,271
+   * - 4
+     - 397
+     - 126
+   * - 5
+     - 117
+     - 18
+   * - 6 and later
+     - 74, 62, 62, 0
+     - 0
+
+The first three iterations took 13 to 19 min each on the derivative and
+about 6 min on the block. The derivative has 37% more met3 wire than the
+block (777,650 um against 567,382 um after iteration 0), where the street is
+lower, and twice the met3 violations in the first iteration.
