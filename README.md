@@ -46,6 +46,15 @@ difference between r20 and r21 changes from run to run. The antenna stage
 now lets the derivative's repair routes end congested (commit `bfbe229`),
 and the block keeps its commands.
 
+Run d25 took r22's global-route database of the derivative on through
+the mended antenna stage (35 overflowing gcell edges in its first route,
+12 nets left for the router, setup +0.330 ns and hold +0.102 ns) and the
+detailed route, whose first pass ended with no violation after 1 h 05 min
+on 6 threads (the block's takes 43 min on 8). Its first antenna round
+after detailed routing (52 diodes for 49 nets) was still routing when this
+work stopped, so the derivative has no final database, views or sign-off
+yet (run record r22, section 5).
+
 The derivative's floorplan was judged at global route over seven trials
 (run record r22, section 2). The last one, t7, has a north outer channel of
 60 um and a placement density of 0.55, and its global route had no
@@ -60,10 +69,23 @@ ss against the 0.25 ns band and hold +0.103 ns at ff.
 | Tree setup at ss (band 0.35 ns) | met | +0.379 ns (t7, r22) | +0.429 ns |
 | Global-route setup at ss (band 0.25 ns) | met | +0.345 ns (t7, r22) | +0.334 ns |
 | Global-route overflow | none | none, 38.6% usage (t7, r22) | none, 24.71% |
-| Antenna stage setup at ss / hold at ff | reported | +0.330 / +0.102 ns, 12 nets left for the router (run d25) | reported in r21 |
+| Antenna stage setup at ss / hold at ff | reported | +0.330 / +0.102 ns, 12 nets left for the router (d25) | +0.338 / +0.101 ns (r21, r22) |
+| Detailed route, first pass | no violation | 0 after 7 iterations and 1 h 05 min (d25) | 0 after 6 iterations |
 | Skew of `clk` at ss / ff at the tree stage | 0.50 / 0.25 ns | 0.684 / 0.337 ns (t7, missed) | 0.530 / 0.202 ns |
-| Sign-off of the derivative | SIGNOFF PASS | not yet run | not applicable |
+| Sign-off of the derivative | SIGNOFF PASS | not run: no final database yet | not applicable |
+| Stage drift, RC correlation of the derivative | measured | not measured: no final database yet | as in release 1.4 |
 | Block rebuilt from its sources | r21's results | equal to detailed routing (r22) | not applicable |
+
+Open in release 1.5: the derivative's final database, views, own checks,
+stage drift, RC correlation and sign-off, then a release run of all three
+configurations and `signoff run --release` on each; the `clk` skew of the
+derivative, which misses the specification at both corners at the tree
+stage (specification section 14.7); and the derivative's detailed route,
+which takes about three times the block's time per iteration. The ECO
+stage's incremental global routes do not allow congestion, which the
+derivative's final layout has not yet tested. `make ci` passed in a fresh
+clone at commit `b11a254` in 36 min (while run d25 shared the machine),
+against about 20 min before the derivative's part was added.
 
 ## Release 1.4
 
