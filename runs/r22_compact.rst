@@ -278,3 +278,31 @@ The first three iterations took 13 to 19 min each on the derivative and
 about 6 min on the block. The derivative has 37% more met3 wire than the
 block (777,650 um against 567,382 um after iteration 0), where the street is
 lower, and twice the met3 violations in the first iteration.
+
+After the first pass, 49 nets broke the antenna rule. The stage's first
+round put 52 diodes on them and routed again to no violation (752 against
+the block's first round in r22, here 131, 15, 4, 4 and 0 by iteration).
+Its second round found one net and put one diode on it, and the third
+detailed route was still starting when this work stopped the run at 01:52.
+d25 therefore has no routed database, and the ECO stage, the GDS, the views,
+the own checks, the stage drift, the RC correlation and the sign-off of the
+derivative were not run. The stage that d25 ran is the committed route
+stage less the ``-allow_congestion`` of its antenna rounds, which was added
+while d25 routed (neither round of d25 stopped for congestion).
+
+6. Open
+=======
+
+- The derivative's final database, its hand-off views and ``make
+  compact-check-views``, its own checks, stage drift and RC correlation,
+  and its sign-off.
+- A release run of the three configurations from one ``make signoff``, and
+  ``signoff run --release`` on each. r22 showed the block's layout rebuilt
+  within 1 h 53 min beside the derivative's, and the derivative's detailed
+  route alone takes about 1 h 30 min with its antenna rounds.
+- The derivative's ``clk`` skew, 0.684 ns at ss and 0.337 ns at ff at the
+  tree stage (trial t7), against 0.50 and 0.25 ns.
+- The ECO stage's incremental global routes do not allow congestion, which
+  no final layout of the derivative has tested yet.
+- Whether a placement density of 0.55 alone, with the 40 um north channel,
+  would also route was not tried.

@@ -51,9 +51,11 @@ the mended antenna stage (35 overflowing gcell edges in its first route,
 12 nets left for the router, setup +0.330 ns and hold +0.102 ns) and the
 detailed route, whose first pass ended with no violation after 1 h 05 min
 on 6 threads (the block's takes 43 min on 8). Its first antenna round
-after detailed routing (52 diodes for 49 nets) was still routing when this
-work stopped, so the derivative has no final database, views or sign-off
-yet (run record r22, section 5).
+after detailed routing (52 diodes for 49 nets) routed again to no
+violation, and the third detailed route, after a second round of one
+diode, was still starting when this work stopped the run. The derivative
+therefore has no final database, views or sign-off yet (run record r22,
+sections 5 and 6).
 
 The derivative's floorplan was judged at global route over seven trials
 (run record r22, section 2). The last one, t7, has a north outer channel of
