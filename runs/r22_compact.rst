@@ -280,8 +280,9 @@ block (777,650 um against 567,382 um after iteration 0), where the street is
 lower, and twice the met3 violations in the first iteration.
 
 After the first pass, 49 nets broke the antenna rule. The stage's first
-round put 52 diodes on them and routed again to no violation (752 against
-the block's first round in r22, here 131, 15, 4, 4 and 0 by iteration).
+round put 52 diodes on them and routed again to no violation, with 1,358,
+188, 131, 15, 4, 4 and 0 violations by iteration (the block's first round
+in r22 began at 752 and ended at 0).
 Its second round found one net and put one diode on it, and the third
 detailed route was still starting when this work stopped the run at 01:52.
 d25 therefore has no routed database, and the ECO stage, the GDS, the views,
