@@ -121,9 +121,10 @@ run that covers it. Run names are the testbench runs (``+test=NAME``).
      - In shift mode ``test_mode`` passes the raw resets to every flip-flop,
        so the functional reset scheme does not hold there.
      - minor
-     - The reset crossings have ``modes = ["func"]`` and the shift mode an
-       entry of its own.
-     - sign-off check ``crossings`` in both modes
+     - The reset crossings are entered for ``func`` (``modes = ["func"]``).
+       The shift mode has no entry.
+     - sign-off check ``crossings`` in ``func``; the shift mode is not
+       searched by the crossing check, as the README lists
 
 2. Second review
 ================

@@ -684,10 +684,10 @@ stages that read them.
      - 0.70, 0.10, 0.35, 0.25 and 0.10 ns (section 4)
      - placement, clock tree, global route, antenna
    * - ``cts_root_buffer``, ``cts_tree_buffers``, ``cts_leaf_buffers``
-     - ``clkbuf_16``
+     - ``clkbuf_16``, ``clkbuf_16``, ``clkbuf_8``
      - clock tree (section 7)
    * - ``cts_cluster_size``, ``cts_cluster_diameter``
-     - 24 sinks, 70 um
+     - 14 sinks, 60 um
      - clock tree
    * - ``cts_gate_cluster_size``, ``cts_gate_cluster_diameter``
      - 4 gates, 150 um

@@ -121,13 +121,13 @@ The ports during and after each reset are given below.
      - After release
    * - ``rst_n``
      - ``dac_valid`` and ``dac_data`` are 0, ``car_*`` beats are ignored
-     - beats are taken from the second ``clk`` edge after release, the
-       frame anchors on the next carrier 0 beat, and the output starts again
-       with the 268 fill samples
+     - the first beat taken is the one on ``car_*`` in the cycle after the
+       second ``clk`` edge after release, the frame anchors on the next
+       carrier 0 beat, and the output starts again with the 268 fill samples
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0
-     - messages are registered from the second ``ring_clk`` edge after
-       release (section 2.4)
+     - the first message taken is the one on ``ring_in`` in the cycle that
+       ends at the second ``ring_clk`` edge after release (section 2.4)
 
 2. Ring
 =======
@@ -196,14 +196,17 @@ two ``ring_clk`` cycles through the block. The output slot is chosen as
 follows, in this order:
 
 1. A request for this block is taken off the ring. It is refused in the same
-   slot if a request is outstanding, or if the ``clk`` domain is in reset.
-   Otherwise it is accepted, and the slot leaves empty.
+   slot if a request is outstanding, or if the ring side sees the ``clk``
+   domain in reset (section 2.4). Otherwise it is accepted, and the slot
+   leaves empty. A request accepted while the ``clk`` domain is in reset is
+   answered as refused.
 2. Any other message is passed on unchanged.
 3. An empty slot carries the waiting response, if there is one.
 
 A request is outstanding from its acceptance until its response has left.
-The response is ready 9 ``ring_clk`` cycles after the request reached the
-input register, and leaves in the first empty slot from then on. A message
+The response can first be on ``ring_out`` 9 to 11 ``ring_clk`` cycles after
+the request was on ``ring_in``, as the phase between the clocks and the
+address give, and takes the first empty slot from then on. A message
 with the error bit set and the response bit clear is not a request, and is
 passed on.
 
@@ -223,7 +226,9 @@ the reset asserts.
        and seen released
    * - ``rst_n`` asserted with a request outstanding
      - the request is refused. It may or may not have been executed, and it
-       is never executed after the reset
+       is never executed after the reset. A response that leaves before the
+       ring side sees the reset is the request's own, from its execution
+       before the reset
    * - request sent in the first cycles after ``rst_n`` is released
      - refused until the ring side has seen the release, then accepted
    * - ``ring_rst_n`` asserted (ring master and every block)
@@ -231,8 +236,8 @@ the reset asserts.
        ``clk`` side has started is finished there, and a request that it has
        not started is never executed
    * - request sent in the first cycle after ``ring_rst_n`` is released
-     - accepted once the ``clk`` side has finished any request that it held
-       when the reset asserted, else refused
+     - accepted, because at the minimum reset length the ``clk`` side has
+       finished any request that it held
 
 3. Registers
 ============
