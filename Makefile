@@ -284,7 +284,11 @@ own-checks: gds views power-sources
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
 # block's layout and the derivative's are built side by side, then the
 # base, the change and the derivative are signed off side by side, each on
-# its share of the machine's cores.
+# its share of the machine's cores. A layout that fails to build stops
+# neither the others nor their sign-off: make goes on with every target
+# that does not depend on it (-k), each configuration is then signed off
+# (one without its layout fails there, on its missing files), and the
+# target fails if any layout or any sign-off did.
 ECO_SIGNOFF    = signoff run signoff/$(DESIGN)_$(ECO_NAME).toml
 SIGNOFF_SHARE ?= 5
 LAYOUT_JOBS   ?= 2
@@ -294,8 +298,8 @@ signoff-layouts: gds views own-checks eco-synth eco-gds eco-views eco-own-checks
                  compact-gds compact-views compact-own-checks
 
 signoff:
-	$(MAKE) -j$(LAYOUT_JOBS) signoff-layouts
 	status=0; \
+	$(MAKE) -k -j$(LAYOUT_JOBS) signoff-layouts || { status=1; echo "signoff: a layout or its own checks failed"; }; \
 	$(SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
 	$(ECO_SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
 	$(DERIV_SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_$(DERIVATIVE).log 2>&1 & derivative=$$!; \
@@ -303,8 +307,8 @@ signoff:
 	wait $$eco || status=1; \
 	wait $$derivative || status=1; \
 	cat build/signoff_base.log build/signoff_eco.log build/signoff_$(DERIVATIVE).log; \
+	$(MAKE) -k clock-breakdown compact-clock-breakdown || status=1; \
 	exit $$status
-	$(MAKE) clock-breakdown compact-clock-breakdown
 
 # Clock tree capacitance and power by level, on the signed layout, its
 # parasitics at tt and the workload's activity

@@ -223,10 +223,14 @@ gives the derivative's targets.
 
 ``make signoff`` first builds the block's layout and the derivative's side by
 side in ``LAYOUT_JOBS`` jobs (2 by default), together with the change's
-stages and the own checks of all three configurations. It then runs the
-three sign-offs, of the block, the change and the derivative, side by side
-on ``SIGNOFF_SHARE`` cores each (5 by default, 15 in all). When all three
-pass, it ends with the clock breakdowns of the block and the derivative.
+stages and the own checks of all three configurations. A target that fails
+stops only what depends on it (``make -k``). It then runs the three
+sign-offs, of the block, the change and the derivative, side by side on
+``SIGNOFF_SHARE`` cores each (5 by default, 15 in all), whatever the
+layouts gave: a configuration whose layout was not built fails its
+sign-off on the missing files. It ends with the clock breakdowns of the
+block and the derivative, and it fails if any layout, own check, sign-off
+or breakdown failed.
 
 The table below gives the run times of run r13, the release run, which was
 built with ``make signoff`` from a clean checkout into an empty build folder.

@@ -243,16 +243,57 @@ proc route_eco {route_args} {
   }
 }
 
+# Cells that stand within a tie cell's padding of one site on either side.
+# The route stage's antenna repair legalizes its diodes without that
+# padding, and on the derivative's routed database diodes abut tie cells,
+# which the placement check fails once the padding is set here.
+proc tie_padding_neighbours {} {
+  set site [[lindex [$::block getRows] 0] getSite]
+  set pad [$site getWidth]
+  set rows {}
+  foreach instance [$::block getInsts] {
+    if {![$instance isPlaced]} {
+      continue
+    }
+    set box [$instance getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $instance]
+  }
+  set found {}
+  foreach tie [$::block getInsts] {
+    if {[[$tie getMaster] getName] ne $::tie_cell || ![$tie isPlaced]} {
+      continue
+    }
+    set box [$tie getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other eq $tie || [$other getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      # A tie cell beside another keeps both paddings apart.
+      set reach [expr {[[$other getMaster] getName] eq $::tie_cell ? 2 * $pad : $pad}]
+      if {$x0 < [$box xMax] + $reach && $x1 > [$box xMin] - $reach} {
+        lappend found [$other getName]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Returns the round's count of electrical misses, -1 where no net changed,
+# or -2 where the placement check failed after legalization (the round is
+# then rejected before any routing).
 proc end_round {tag} {
   # Unchanged cells are locked, so that legalization moves only new,
-  # resized and moved cells.
+  # resized and moved cells, and the cells in a tie cell's padding.
+  set free [tie_padding_neighbours]
+  puts "eco $tag: [llength $free] cells within a tie cell's padding are free to move[expr {[llength $free] ? ": [join $free {, }]" : ""}]"
   set locked {}
   foreach instance [$::block getInsts] {
     set name [$instance getName]
     if {[$instance getPlacementStatus] eq "PLACED"
         && [info exists ::master_before($name)]
         && $::master_before($name) eq [$instance getMaster]
-        && $name ni $::moved} {
+        && $name ni $::moved && $name ni $free} {
       $instance setPlacementStatus LOCKED
       lappend locked $instance
     }
@@ -262,7 +303,11 @@ proc end_round {tag} {
   foreach instance $locked {
     $instance setPlacementStatus PLACED
   }
-  check_placement -verbose
+  if {[catch {check_placement -verbose} message]} {
+    puts "eco $tag: placement check failed after legalization ($message)"
+    global_route -end_incremental
+    return -2
+  }
 
   # Nets whose pins changed or moved get a new global and detailed route.
   # Every other net keeps its wiring.
@@ -442,6 +487,11 @@ for {set round 1} {$round <= 2} {incr round} {
     restrict_cells
   }
   set violators [end_round round$round]
+  if {$violators == -2} {
+    set rejected "round $round rejected: the placement check failed after legalization"
+    puts "eco: $rejected"
+    break
+  }
   if {$violators < 0} {
     # Nothing changed: the database is the one that the round started from.
     set violators $violators_was_round
@@ -517,7 +567,10 @@ if {$rejected eq "" && [check_antennas] > 0} {
   }
   global_connect
   set violators [end_round antenna]
-  if {$violators < 0} {
+  if {$violators == -2} {
+    set rejected "antenna round rejected: the placement check failed after legalization"
+    puts "eco: $rejected"
+  } elseif {$violators < 0} {
     set violators $violators_was
     file delete $accepted_db
   } else {
