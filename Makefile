@@ -142,8 +142,12 @@ $(1)/6_3_antenna.odb: $(1)/6_2_grt.odb $(2)/antenna
 $(1)/6_4_route.odb: $(1)/6_3_antenna.odb $(2)/route
 	$(3) ROUTE_THREADS=$(7) openroad -exit -no_init -threads $(7) flow/scripts/route.tcl 2>&1 | tee $(1)_route.log
 
+# Where the stage keeps an earlier database (a rejected first round), the
+# result is a copy that keeps the routed database's date, so it is dated
+# anew here, or every later make would run the stage again.
 $(1)/6_final.odb: $(1)/6_4_route.odb $(2)/eco
 	$(3) ROUTE_THREADS=$(7) openroad -exit -no_init -threads $(7) flow/scripts/eco.tcl 2>&1 | tee $(1)_eco.log
+	touch $$@
 
 $(1)/6_final.gds: $(1)/6_final.odb $(2)/finish
 	$(3) openroad -exit -no_init -threads $(6) flow/scripts/finish.tcl 2>&1 | tee $(1)_finish.log
