@@ -40,7 +40,9 @@ cd "$(dirname "$0")/.."
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') || fail "design.json gives no top module"
 report=${report:-$PWD/build/$top/reports/scan_chains.txt}
 
-label=$(basename "$design")
+# The work folder is named by the database's folder and file, so that the
+# layouts' runs, which make signoff starts side by side, each have their own
+label=$(basename "$(dirname "$design")")_$(basename "$design")
 label=${label%.odb}
 label=${label%.v}
 [ -z "$break_chain" ] || label=${label}_break$break_chain

@@ -22,7 +22,7 @@ case "${1:-}" in
   "")    ;;
   --rtl) rtl_dir=${2:?--rtl needs a directory}; label=rtl:$rtl_dir ;;
   -*)    echo "usage: $0 [--rtl DIR | NETLIST.v]" >&2; exit 2 ;;
-  *)     netlist=$1; label=netlist:$(basename "$netlist") ;;
+  *)     netlist=$1; label=netlist:$netlist ;;
 esac
 
 if [ -n "$netlist" ]; then
@@ -53,6 +53,8 @@ done
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 [ -f "$cells/sky130_fd_sc_hd.v" ] || fail "no cell models under $cells"
 
+# Named by the netlist's path, so that the layouts' runs, which make
+# signoff starts side by side, each have their own
 work=build/reset_xcheck/$(echo "$label" | tr '/:.' '___')
 mkdir -p "$work"
 
