@@ -27,7 +27,10 @@ The following was run in this work:
   fresh clone into an empty build folder, which stopped in the
   derivative's antenna stage (section 4);
 - the development run d25, r22's global-route database of the derivative
-  taken on through the mended antenna stage (section 5).
+  taken on through the mended antenna stage (section 5);
+- the development run d26, the three configurations built into an empty
+  build folder and signed off, with the ECO stage's legalization mended
+  (section 7).
 
 2. Floorplan and placement trials
 =================================
@@ -294,16 +297,188 @@ while d25 routed (neither round of d25 stopped for congestion).
 6. Open
 =======
 
-- The derivative's final database, its hand-off views and ``make
-  compact-check-views``, its own checks, stage drift and RC correlation,
-  and its sign-off.
-- A release run of the three configurations from one ``make signoff``, and
-  ``signoff run --release`` on each. r22 showed the block's layout rebuilt
-  within 1 h 53 min beside the derivative's, and the derivative's detailed
-  route alone takes about 1 h 30 min with its antenna rounds.
-- The derivative's ``clk`` skew, 0.684 ns at ss and 0.337 ns at ff at the
-  tree stage (trial t7), against 0.50 and 0.25 ns.
-- The ECO stage's incremental global routes do not allow congestion, which
-  no final layout of the derivative has tested yet.
+- The derivative's timing and electrical closure. On d26 (section 7) its
+  ECO stage found the routed layout 0.515 ns short of setup at ss and
+  0.021 ns short of hold at ff once extracted, where the route stage's
+  estimate read +0.330 and +0.085 ns, with four electrical misses and 20
+  SRAM pins over their limits; its one round met setup and hold but did not
+  route clean (1,463 violations), so the final database is the routed one
+  and its sign-off fails (section 7).
+- The derivative's ``clk`` skew: 1.008 ns at ss and 0.395 ns at ff on d26's
+  extracted layout (register sinks), against 0.50 and 0.25 ns; 0.684 and
+  0.337 ns at the tree stage of trial t7.
+- The ECO stage's detailed route on the derivative: pins of untouched
+  flip-flops without access points (DRT-1231) took three tries, and the
+  wiring cleared around them, with the round's 74 nets, left 1,463
+  violations in the west of the die that 64 iterations did not reduce.
+- The route stage's antenna repair legalizes its diodes without the tie
+  cells' padding (section 7); the ECO stage frees such diodes only when it
+  runs a round, so the block's final layout keeps one diode beside a spare
+  tie cell.
+- The derivative's hand-off views were built on d26, but ``make
+  compact-check-views``, its stage drift and RC correlation were not run.
+- A release run of the three configurations from one ``make signoff`` in a
+  fresh clone, and ``signoff run --release`` on each.
 - Whether a placement density of 0.55 alone, with the 40 um north channel,
   would also route was not tried.
+
+7. Development run d26
+======================
+
+Run d26 built the block, the change and the derivative into an empty build
+folder in a checkout of commit ``fa8b6a9``, started at 19:35, with the block
+on 4 threads (8 for detailed route and ECO) and the derivative on 4 (6)
+side by side. The ECO stage's legalization was mended (commit ``33766c3``)
+before either ECO stage began, and no stage before it differs between the
+two commits. The stages ended as below, from the times of the databases.
+
+.. list-table:: Stage ends of d26
+   :header-rows: 1
+
+   * - Stage
+     - Block
+     - Derivative
+   * - synthesis (block, patched copy)
+     - 19:36:24
+     - 19:36:36
+   * - placement
+     - 19:47:28
+     - 19:46:15
+   * - clock tree
+     - 19:52:53
+     - 19:51:41
+   * - global route
+     - 20:36:43
+     - 20:29:11
+   * - antenna
+     - 20:55:50
+     - 20:55:39
+   * - detailed route
+     - 21:49:02
+     - 22:45:45
+   * - ECO
+     - 22:22:25
+     - 23:43:31
+   * - GDS
+     - 22:23:01
+     - 23:44:03
+
+The derivative's detailed route reached no violation in its first pass, as
+in d25 (35,652, 15,017, 14,124, 2,413, 397, 117, 74, 62, 62 and 0 by
+iteration). Its antenna rounds put 52 diodes on 49 nets and then one on
+one net, each routed again to no violation, and the stage's estimate read
+setup +0.330 ns at ss and hold +0.085 ns at ff.
+
+**Diodes in the tie cells' padding.** The route stage's antenna repair
+legalizes its diodes in a session where the tie cells' padding of one site
+on each side is not set. The placement check with that padding, on a copy
+of each routed database with the fillers removed, failed the padding of one
+tie cell on the block (``spare_097_tie2``, with ``ANTENNA_2568`` beside it)
+and of four on the derivative (both tie cells of spare islands 023 and 056,
+with ``ANTENNA_2029`` and ``ANTENNA_2065`` in the two-site gap between
+each pair); the antenna database of the block passed the same check. The
+ECO stage sets the padding and locks every unchanged cell before it
+legalizes a round, so those diodes could not move and the check ended the
+stage with DPL-0033, as on the derivative's failed run that commit
+``33766c3`` mends. The stage now leaves the cells within a tie cell's
+padding free to move. On a copy of each routed database, with every other
+cell locked, the three diodes moved by one row (one of them also by two
+sites) and the placement check with the padding passed.
+
+**The block's ECO stage** found setup +0.309 ns at ss and hold +0.054 ns at
+ff once extracted, no electrical miss and one SRAM output pin over its
+limit, ran no repair round and kept its SRAM output round, after which
+setup was +0.312 ns and hold +0.054 ns with no miss left, the figures of
+r21's final database.
+
+**The derivative's ECO stage** found, once extracted:
+
+- setup -0.515 ns at ss (TNS -1.562 ns) and hold -0.021 ns at ff (a scan
+  data input of stage 1's delay line);
+- four electrical misses: the input transition of three leaf buffers of
+  the ``clk`` tree (0.52 to 0.54 ns) and the output of one copied tree
+  buffer (0.52 ns), against 0.50 ns;
+- 20 SRAM pins over their own limits: two data inputs of stage 1's first
+  pulse table at 0.57 and 0.52 ns against 0.50 ns, two data outputs of
+  stage 2's second pulse table over the view's fanout limit of 4 (11 and
+  5), and 16 data outputs over its capacitance limit (0.03 pF as the
+  report rounds it; up to 0.21 pF).
+
+Every such line is in ``reports/d26_compact_eco.txt``.
+
+Its first round split one data net, resized 34 cells and cloned 4 for
+setup (+0.076 ns at ss on the extracted parasitics), and put 6 hold buffers
+in. Legalization freed the two diodes and the placement check passed, and
+74 nets were routed again. The detailed route stopped three times with
+DRT-1231 (1, 4 and 2 pins without an access point, each the ``RESET_B`` of
+an untouched flip-flop), and the wiring of 32 to 47 nets round each such
+pin was removed. The fourth try routed, but ended with 1,463 violations
+after 64 iterations (1,023 shorts and 429 spacing violations; 799 on met1,
+311 on met2 and 293 on met3), most of them in the west of the die round
+the halfband filter, which the later iterations did not reduce. Extracted,
+the round gave setup +0.048 ns and hold +0.056 ns, with 8 electrical
+misses. The stage rejected it for its violations and misses, and the
+final database is the routed one. The incremental global routes of the
+round ended without congestion errors. The stage's log of this run was
+overwritten when a later ``make signoff`` started the stage again (below);
+the figures above are its lines as read during the run, and its reports
+(``reports/eco_before_electrical.rpt``, ``eco_round1_drc.rpt``,
+``eco_round1_electrical.rpt``) remain.
+
+The own checks of the derivative's final layout passed: scan shift through
+its nine chains (6,263 flip-flops), the cell list, the four-state reset
+simulation, the floorplan check (60.00% at the floorplan, 67.44% placed)
+and the spare check (138 islands). Its clock figures on the extracted
+layout give a ``clk`` skew over the register sinks of 1.008 ns at ss and
+0.395 ns at ff.
+
+**make signoff.** ``make signoff`` then ran in the same folder. The first
+attempt started the derivative's ECO stage again, because the stage's
+result, the routed database kept after the rejected round, had kept the
+routed database's date, older than the stage's stamp; it was stopped after
+a minute. The ECO rule now dates its result when the stage ends (commit
+``9cbc569``), and the derivative's final database was given the time at
+which its ECO stage ended (23:43:31, that of its last report). The second
+attempt rebuilt no layout stage, but two of the three scan shifts failed
+while they shared one work folder, and it was stopped in the own checks.
+The third ``make signoff``, at commit ``861d21f``, rebuilt no layout stage,
+ran every own check of the three configurations again and the three
+sign-offs on 5 cores each.
+
+The own checks of all three configurations passed in it, the scan shift
+and the reset simulation of each in a work folder of its own. The
+sign-offs ran from 00:27 and gave:
+
+.. list-table:: Sign-off on d26
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run``, 4 cores, two side by side
+     - ``make signoff``, 5 cores, three side by side
+   * - ``percale_cfr`` (the block)
+     - **SIGNOFF PASS**, 30 checks
+     - SIGNOFF FAIL: ``routing`` error, an openroad tile of the routing
+       check killed by the kernel when the machine ran out of memory
+       (9.7 GB resident); 29 checks passed
+   * - ``percale_cfr_mute`` (the change)
+     - **SIGNOFF PASS**, 31 checks
+     - **SIGNOFF PASS**, 31 checks
+   * - ``percale_cfr_compact`` (the derivative)
+     - not run to its end (stopped for ``make signoff``)
+     - SIGNOFF FAIL, 27 checks passed: ``slack`` (setup -0.5145 ns at ss,
+       from ``u_halfband/slot[1]`` to ``u_halfband/g_level[0].row[772]``,
+       8 of 13,265 endpoints missing by 1.558 ns in all), ``electrical``
+       (6 pins over the 0.5 ns slew limit at ss, worst an SRAM data input
+       at 0.572 ns and a ``clk`` leaf buffer at 0.544 ns; 16 SRAM data
+       outputs over their 27.56 fF limit, worst 212.8 fF at ss), and
+       ``record`` (no recorded row for the derivative, which only a run
+       with ``--record`` writes); hold +0.0016 ns at ff; DRC and LVS passed
+
+Both clock breakdowns then ran, and ``make signoff`` ended at 01:27 with
+exit status 2, as its rule gives when a sign-off fails.
+
+The block's and the change's figures in the direct runs equal those that
+``runs/signoff.csv`` holds for r21 (setup +0.312 ns, hold +0.024 ns, power
+102.01 mW). d26 wrote no record. Three sign-offs side by side on 5 cores
+each do not fit this machine's 47 GB with certainty; what share or order
+does was not tried.

@@ -33,29 +33,29 @@ ring pins take the north edge over the free north slot, and `clk` enters
 the south edge in the channel between columns 2 and 3. The block and the
 change build as before, and `make signoff` builds the block's layout and
 the derivative's side by side and signs off all three configurations on
-five cores each.
+five cores each. A layout or own check that fails stops only what depends
+on it: the other layouts are still built and every configuration is still
+signed off, and the target then fails.
 
-**Not signed off yet.** The release run r22 (one `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of commit `31066fd`, started at
-22:04) stopped at 23:57 in the derivative's antenna stage: the repair's own
-incremental route ended congested and stopped with GRT-0232. It had rebuilt
-the block up to detailed routing first, and every stage database of the
-block equals release 1.4's (r21) byte for byte, except the global-route
-database, which equals release 1.3's (r20) instead, so the 8-byte
-difference between r20 and r21 changes from run to run. The antenna stage
-now lets the derivative's repair routes end congested (commit `bfbe229`),
-and the block keeps its commands.
-
-Run d25 took r22's global-route database of the derivative on through
-the mended antenna stage (35 overflowing gcell edges in its first route,
-12 nets left for the router, setup +0.330 ns and hold +0.102 ns) and the
-detailed route, whose first pass ended with no violation after 1 h 05 min
-on 6 threads (the block's takes 43 min on 8). Its first antenna round
-after detailed routing (52 diodes for 49 nets) routed again to no
-violation, and the third detailed route, after a second round of one
-diode, was still starting when this work stopped the run. The derivative
-therefore has no final database, views or sign-off yet (run record r22,
-sections 5 and 6).
+**Not signed off.** Run d26 (run record `runs/r22_compact.rst`, section 7)
+built the block, the change and the derivative into an empty build folder
+at commit `fa8b6a9`, with the ECO stage's legalization mended (commit
+`33766c3`), and then ran `make signoff`. The block and the change, each
+signed off with `signoff run` on 4 cores side by side once their layouts
+were built, gave **SIGNOFF PASS** (30 and 31 checks). In `make signoff`,
+which ran the three sign-offs side by side on 5 cores each, the machine
+(47 GB) ran out of memory and the kernel killed one tile of the block's
+routing check (an openroad process of 9.7 GB), so the block's verdict in
+that run is SIGNOFF FAIL (routing: error, 29 checks passed); the change
+gave **SIGNOFF PASS** there (31 checks). The derivative has a final layout but fails its
+sign-off (**SIGNOFF FAIL**, 27 checks passed; slack, electrical and record
+failed): once extracted, its routed layout is 0.515 ns short of setup at ss and 0.021 ns short of hold at ff, where
+the route stage's estimate read +0.330 and +0.085 ns, and the ECO stage's
+one round, which met both (+0.048 and +0.056 ns), left 1,463 routing
+violations round the halfband filter in the west of the die and was
+rejected, so the final database is the routed one. Its `clk` skew over the
+register sinks is 1.008 ns at ss and 0.395 ns at ff on the extracted
+layout.
 
 The derivative's floorplan was judged at global route over seven trials
 (run record r22, section 2). The last one, t7, has a north outer channel of
@@ -72,22 +72,27 @@ ss against the 0.25 ns band and hold +0.103 ns at ff.
 | Global-route setup at ss (band 0.25 ns) | met | +0.345 ns (t7, r22) | +0.334 ns |
 | Global-route overflow | none | none, 38.6% usage (t7, r22) | none, 24.71% |
 | Antenna stage setup at ss / hold at ff | reported | +0.330 / +0.102 ns, 12 nets left for the router (d25) | +0.338 / +0.101 ns (r21, r22) |
-| Detailed route, first pass | no violation | 0 after 7 iterations and 1 h 05 min (d25) | 0 after 6 iterations |
-| Skew of `clk` at ss / ff at the tree stage | 0.50 / 0.25 ns | 0.684 / 0.337 ns (t7, missed) | 0.530 / 0.202 ns |
-| Sign-off of the derivative | SIGNOFF PASS | not run: no final database yet | not applicable |
-| Stage drift, RC correlation of the derivative | measured | not measured: no final database yet | as in release 1.4 |
+| Detailed route, first pass | no violation | 0 at the tenth iteration (d25, d26) | 0 after 6 iterations |
+| Setup at ss / hold at ff, extracted before the ECO stage | met | -0.515 / -0.021 ns (d26, missed) | +0.309 / +0.054 ns (d26; +0.312 / +0.054 ns after its SRAM output round, as on r21) |
+| ECO round | routed clean | rejected: 1,463 violations (d26) | no round needed |
+| Skew of `clk` at ss / ff | 0.50 / 0.25 ns | 1.008 / 0.395 ns extracted (d26, missed); 0.684 / 0.337 ns at the tree stage (t7) | 0.570 / 0.213 ns (r21) |
+| Sign-off of the derivative | SIGNOFF PASS | SIGNOFF FAIL (d26): setup -0.5145 ns at ss, 8 of 13,265 endpoints; 6 pins over the slew limit and 16 SRAM outputs over their capacitance limit; no recorded row | not applicable |
+| Stage drift, RC correlation of the derivative | measured | not run | as in release 1.4 |
 | Block rebuilt from its sources | r21's results | equal to detailed routing (r22) | not applicable |
 
-Open in release 1.5: the derivative's final database, views, own checks,
-stage drift, RC correlation and sign-off, then a release run of all three
-configurations and `signoff run --release` on each; the `clk` skew of the
-derivative, which misses the specification at both corners at the tree
-stage (specification section 14.7); and the derivative's detailed route,
-which takes about three times the block's time per iteration. The ECO
-stage's incremental global routes do not allow congestion, which the
-derivative's final layout has not yet tested. `make ci` passed in a fresh
-clone at commit `b11a254` in 36 min (while run d25 shared the machine),
-against about 20 min before the derivative's part was added.
+Open in release 1.5: the memory of `make signoff`, whose three sign-offs
+side by side on 5 cores each did not fit the machine on d26; the
+derivative's timing and electrical closure, its
+`clk` skew (specification section 14.7), the ECO stage's detailed route on
+its congested west end, `make compact-check-views`, its stage drift and RC
+correlation, then a release run of all three configurations from a fresh
+clone and `signoff run --release` on each. The route stage's antenna
+repair legalizes its diodes without the tie cells' padding, and the ECO
+stage frees such diodes only when it runs a round, so the block's final
+layout keeps one diode beside a spare tie cell (`ANTENNA_2568` beside
+`spare_097_tie2`), with which the block's sign-off passed on d26. `make ci` passed
+in a fresh clone at commit `b11a254` in 36 min (while run d25 shared the
+machine), against about 20 min before the derivative's part was added.
 
 ## Release 1.4
 
