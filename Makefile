@@ -62,7 +62,7 @@ SIGNOFF       := signoff run signoff/$(DESIGN).toml
 SETTINGS      := flow/scripts/settings.tcl flow/design.tcl design.json $(SDCS)
 
 .PHONY: all platform synth floorplan place cts grt antenna route eco gds views check-views check-views-faults flow \
-        bench ci ci-reuse ci-signoff ci-flow ci-early ci-checks signoff own-checks \
+        bench ci ci-reuse ci-schedule ci-signoff ci-flow ci-early ci-checks signoff own-checks \
         bench-generators reset-xcheck spare-faults cases clean power-sources scan-shift rc-figures clock-breakdown ci-eco FORCE
 
 all: gds views
@@ -238,7 +238,7 @@ reset-xcheck:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-reuse ci-signoff ci-flow ci-early ci-checks ci-eco ci-compact
+ci: ci-reuse ci-schedule ci-signoff ci-flow ci-early ci-checks ci-eco ci-compact
 
 # The reusable part of the flow names nothing of this block
 ci-reuse:
@@ -287,15 +287,18 @@ own-checks: gds views power-sources
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
 # block's layout and the derivative's are built side by side, then the
-# base, the change and the derivative are signed off side by side, each on
-# its share of the machine's cores. A layout that fails to build stops
+# base, the change and the derivative are signed off by
+# scripts/signoff_all.sh, as many side by side as the machine's available
+# memory (SIGNOFF_MEM_GB for each) and cores allow, each on its share of the
+# cores (SIGNOFF_AT_ONCE sets the count). A layout that fails to build stops
 # neither the others nor their sign-off: make goes on with every target
 # that does not depend on it (-k), each configuration is then signed off
 # (one without its layout fails there, on its missing files), and the
 # target fails if any layout or any sign-off did.
 ECO_SIGNOFF    = signoff run signoff/$(DESIGN)_$(ECO_NAME).toml
-SIGNOFF_SHARE ?= 5
-LAYOUT_JOBS   ?= 2
+SIGNOFF_MEM_GB ?= 22
+LAYOUT_JOBS    ?= 2
+export SIGNOFF_MEM_GB SIGNOFF_FLAGS
 
 .PHONY: signoff-layouts
 signoff-layouts: gds views own-checks eco-synth eco-gds eco-views eco-own-checks \
@@ -304,15 +307,20 @@ signoff-layouts: gds views own-checks eco-synth eco-gds eco-views eco-own-checks
 signoff:
 	status=0; \
 	$(MAKE) -k -j$(LAYOUT_JOBS) signoff-layouts || { status=1; echo "signoff: a layout or its own checks failed"; }; \
-	$(SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	$(ECO_SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	$(DERIV_SIGNOFF) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) > build/signoff_$(DERIVATIVE).log 2>&1 & derivative=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	wait $$derivative || status=1; \
+	scripts/signoff_all.sh signoff/$(DESIGN).toml:build/signoff_base.log \
+	  signoff/$(DESIGN)_$(ECO_NAME).toml:build/signoff_eco.log \
+	  signoff/$(DERIV_NAME).toml:build/signoff_$(DERIVATIVE).log || status=1; \
 	cat build/signoff_base.log build/signoff_eco.log build/signoff_$(DERIVATIVE).log; \
 	$(MAKE) -k clock-breakdown compact-clock-breakdown || status=1; \
 	exit $$status
+
+# The sign-off schedule with a stand-in for the sign-off command, and with
+# the count forced to three side by side in 47 GB, which must fail it
+ci-schedule:
+	tests/signoff_schedule.sh
+	mkdir -p build/logs
+	if SCHEDULE_FAULT_AT_ONCE=3 tests/signoff_schedule.sh > build/logs/signoff_schedule_fault.log 2>&1; then \
+	  echo "signoff schedule test passed with three runs side by side"; exit 1; fi
 
 # Clock tree capacitance and power by level, on the signed layout, its
 # parasitics at tt and the workload's activity

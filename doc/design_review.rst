@@ -621,7 +621,10 @@ its severity, the fix and the run or test that covers it.
        sign-offs at 7 cores would ask for 21 of the machine's 15 cores.
      - serious
      - The two layouts are built side by side, and the three sign-offs
-       share the 15 cores, 5 each (flow datasheet, section 2).
+       run as many side by side as the available memory and the cores
+       allow, each on its share of the cores: two on 7 cores each, then
+       the third, on the machine of 15 cores and 47 GB (flow datasheet,
+       section 2).
      - the release run's stage times
    * - C4
      - A clock pin at the die's centre lies under stage 1's second pulse
