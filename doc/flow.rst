@@ -224,23 +224,25 @@ gives the derivative's targets.
 ``make signoff`` first builds the block's layout and the derivative's side by
 side in ``LAYOUT_JOBS`` jobs (2 by default), together with the change's
 stages and the own checks of all three configurations. A target that fails
-stops only what depends on it (``make -k``). It then signs off the block, the change and the derivative, in that
-order, whatever the layouts gave: a configuration whose layout was not
-built fails its sign-off on the missing files. ``scripts/signoff_all.sh``
-runs as many of the three side by side as the available memory and the
-cores allow: the available memory (``MemAvailable`` when the sign-offs
-start) divided by ``SIGNOFF_MEM_GB`` (22 GB by default), at most a
-quarter of the cores, and at least one; each run gets the cores divided
-by that count. ``SIGNOFF_AT_ONCE`` sets the count by hand. One sign-off
-of the block on 5 cores peaked at 18.2 GB of resident memory summed over
-its processes (run d27): a routing check tile of 10.4 GB, run one at a
-time, beside the sign-off's own process of 6.1 GB and the decks. On the
-machine of 15 cores and 47 GB the schedule runs the block and the change
-side by side on 7 cores each and then the derivative. ``make
+stops only what depends on it (``make -k``). It then signs off the block,
+the change and the derivative, in that order, whatever the layouts gave: a
+configuration whose layout was not built fails its sign-off on the missing
+files. It ends with the clock breakdowns of the block and the derivative,
+and it fails if any layout, own check, sign-off or breakdown failed.
+
+``scripts/signoff_all.sh`` runs as many of the three sign-offs side by side
+as the available memory and the cores allow: the available memory
+(``MemAvailable`` when the sign-offs start) divided by ``SIGNOFF_MEM_GB``
+(22 GB by default), at most a quarter of the cores, and at least one; each
+run gets the cores divided by that count. ``SIGNOFF_AT_ONCE`` sets the
+count by hand. One sign-off of the block on 5 cores peaked at 18.2 GB of
+resident memory summed over its processes (run d27): a routing check tile
+of 10.4 GB (the tiles run one at a time), the sign-off's own process of
+6.1 GB and the rest. On the machine of 15 cores and 47 GB the schedule
+runs the block and the change side by side on 7 cores each and then the
+derivative; the whole target then peaked at 31.5 GB (run d27). ``make
 ci-schedule`` (part of ``make ci``) tests the schedule with a stand-in for
-the sign-off command, and fails it with the count forced to three. It ends with the clock breakdowns of the
-block and the derivative, and it fails if any layout, own check, sign-off
-or breakdown failed.
+the sign-off command, and fails it with the count forced to three.
 
 The table below gives the run times of run r13, the release run, which was
 built with ``make signoff`` from a clean checkout into an empty build folder.

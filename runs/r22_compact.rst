@@ -30,7 +30,9 @@ The following was run in this work:
   taken on through the mended antenna stage (section 5);
 - the development run d26, the three configurations built into an empty
   build folder and signed off, with the ECO stage's legalization mended
-  (section 7).
+  (section 7);
+- the development run d27, ``make signoff`` on d26's layouts with the
+  sign-offs scheduled by memory (section 8).
 
 2. Floorplan and placement trials
 =================================
@@ -318,7 +320,13 @@ while d25 routed (neither round of d25 stopped for congestion).
 - The derivative's hand-off views were built on d26, but ``make
   compact-check-views``, its stage drift and RC correlation were not run.
 - A release run of the three configurations from one ``make signoff`` in a
-  fresh clone, and ``signoff run --release`` on each.
+  fresh clone, and ``signoff run --release`` on each. Since the sign-offs
+  are scheduled by memory (commit ``ec2e06a``), ``make signoff`` has run
+  to its end only on d26's layouts (d27, section 8), not from a fresh
+  clone into an empty build folder.
+- The views rules name ``scripts/pin_table.tcl`` as a prerequisite by
+  date, outside the views stamp, so a new checkout over a kept build
+  folder builds the three configurations' views again (seen on d27).
 - Whether a placement density of 0.55 alone, with the 40 um north channel,
   would also route was not tried.
 
@@ -482,3 +490,71 @@ The block's and the change's figures in the direct runs equal those that
 102.01 mW). d26 wrote no record. Three sign-offs side by side on 5 cores
 each do not fit this machine's 47 GB with certainty; what share or order
 does was not tried.
+
+8. Development run d27
+======================
+
+d26's ``make signoff`` ran three sign-offs side by side on 5 cores each,
+and the kernel ended a tile of the block's routing check when the 47 GB
+machine ran out of memory (section 7). Run d27 measured what one sign-off
+needs and ran ``make signoff`` again with the sign-offs scheduled by
+memory, in d26's build folder, so with d26's layouts.
+
+**One sign-off's memory.** ``scripts/peak_memory.py`` samples the resident
+memory of a command's whole process tree every 2 s. Around ``signoff run
+signoff/percale_cfr.toml -j 5`` on d26's block layout (commit ``ba8cc2f``;
+for its first 24 minutes a layout build ran beside it and was then
+stopped) it read a peak of 18.16 GB, 857 s into the run: a tile of the
+routing check of 10.41 GB (``-threads 4``; the check runs its four tiles
+one after another), the sign-off's own process of 6.10 GB and a magic
+process of 1.66 GB. The
+run gave **SIGNOFF PASS**, 30 checks, in 45 min, with setup +0.31213 ns,
+hold +0.024308 ns and 102.01 mW. Three such peaks together come to about
+55 GB, more than the machine has, as d26 found.
+
+**Schedule.** ``scripts/signoff_all.sh`` (commit ``ec2e06a``) runs the
+sign-offs in the order given, as many side by side as the available memory
+divided by ``SIGNOFF_MEM_GB`` (22 GB, the peak above with room for the
+larger share of cores) and a quarter of the cores allow, and gives each
+the cores divided by that count. ``tests/signoff_schedule.sh`` checks the
+count, the shares and the exit status with a stand-in for the sign-off
+command; forced to three runs side by side in 47 GB, d26's schedule, it
+fails 6 of its 7 cases.
+
+**make signoff.** ``make signoff`` at commit ``ec2e06a`` in d26's build
+folder started at 02:54:59, rebuilt no layout stage, built the three
+configurations' views again (see section 6) and ran every own check of
+the three; all passed. The schedule then read 46 GB available and 15
+cores, and ran the block and the change side by side on 7 cores each from
+03:25:29, then the derivative on 7 cores from 04:16:01, when the block's
+run ended. The summed resident memory of the whole ``make signoff`` peaked
+at 31.48 GB, 2,691 s into it, with both first sign-offs in their routing
+checks (tiles of 10.41 and 4.32 GB, the two sign-off processes of 8.51
+and 6.14 GB).
+
+.. list-table:: Sign-off on d27
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``, 7 cores, at most two side by side
+   * - ``percale_cfr`` (the block)
+     - **SIGNOFF PASS**, 30 checks, ended 04:16:01; setup +0.31213 ns at ss,
+       hold +0.024308 ns at ff, 102.01 mW
+   * - ``percale_cfr_mute`` (the change)
+     - **SIGNOFF PASS**, 31 checks, ended 04:18:18; setup +0.31213 ns,
+       hold +0.024371 ns, 102.01 mW
+   * - ``percale_cfr_compact`` (the derivative)
+     - SIGNOFF FAIL, 27 checks passed, ended 04:59:08: ``slack`` (setup
+       -0.5145 ns at ss, ``u_halfband/slot[1]`` to
+       ``u_halfband/g_level[0].row[772]``, 8 of 13,265 endpoints missing by
+       1.558 ns in all), ``electrical`` (6 pins over the 0.5 ns slew limit
+       at ss, worst an SRAM data input at 0.5718 ns and the ``clk`` leaf
+       buffer ``clkbuf_leaf_97_clk_regs`` at 0.544 ns; 16 SRAM data outputs
+       over their 27.56 fF limit, worst 212.8 fF at ss), ``record`` (an error:
+       no recorded row); hold +0.001626 ns at ff; DRC, LVS and routing passed
+
+Both clock breakdowns then ran, and ``make signoff`` ended at 05:01:34
+with exit status 2, as its rule gives when a sign-off fails: here the
+derivative's. The block's and the change's figures equal d26's direct
+runs and r21's recorded row; the derivative's equal d26's. d27 wrote no
+record. Lines of its logs are in ``reports/d27_make_signoff.txt``.

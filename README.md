@@ -32,25 +32,29 @@ points. Stage 2's delay line moves to the free south slot of column 3, the
 ring pins take the north edge over the free north slot, and `clk` enters
 the south edge in the channel between columns 2 and 3. The block and the
 change build as before, and `make signoff` builds the block's layout and
-the derivative's side by side and signs off all three configurations on
-five cores each. A layout or own check that fails stops only what depends
-on it: the other layouts are still built and every configuration is still
-signed off, and the target then fails.
+the derivative's side by side and then signs off all three configurations,
+as many side by side as the machine's available memory allows at 22 GB
+each (`scripts/signoff_all.sh`; two on 7 cores each and then the third, on
+a machine of 15 cores and 47 GB). A layout or own check that fails stops
+only what depends on it: the other layouts are still built and every
+configuration is still signed off, and the target then fails.
 
 **Not signed off.** Run d26 (run record `runs/r22_compact.rst`, section 7)
 built the block, the change and the derivative into an empty build folder
 at commit `fa8b6a9`, with the ECO stage's legalization mended (commit
-`33766c3`), and then ran `make signoff`. The block and the change, each
-signed off with `signoff run` on 4 cores side by side once their layouts
-were built, gave **SIGNOFF PASS** (30 and 31 checks). In `make signoff`,
-which ran the three sign-offs side by side on 5 cores each, the machine
-(47 GB) ran out of memory and the kernel killed one tile of the block's
-routing check (an openroad process of 9.7 GB), so the block's verdict in
-that run is SIGNOFF FAIL (routing: error, 29 checks passed); the change
-gave **SIGNOFF PASS** there (31 checks). The derivative has a final layout but fails its
-sign-off (**SIGNOFF FAIL**, 27 checks passed; slack, electrical and record
-failed): once extracted, its routed layout is 0.515 ns short of setup at ss and 0.021 ns short of hold at ff, where
-the route stage's estimate read +0.330 and +0.085 ns, and the ECO stage's
+`33766c3`). Its `make signoff` ran the three sign-offs side by side on 5
+cores each, and the machine (47 GB) ran out of memory. Run d27 (section 8)
+then ran `make signoff` at commit `ec2e06a` on d26's layouts, with the
+sign-offs scheduled by memory: the block and the change side by side on 7
+cores each, then the derivative, at a peak of 31.48 GB for the whole
+target. It gave **SIGNOFF PASS** for the block (30 checks; setup
++0.312 ns, hold +0.024 ns, 102.01 mW, as r21's record) and **SIGNOFF
+PASS** for the change (31 checks), and the target failed on the
+derivative's sign-off. The derivative has a final layout but fails its
+sign-off (**SIGNOFF FAIL** on d26 and d27, 27 checks passed; slack and
+electrical failed, and record, which has no row for it): once extracted,
+its routed layout is 0.515 ns short of setup at ss and 0.021 ns short of
+hold at ff, where the route stage's estimate read +0.330 and +0.085 ns, and the ECO stage's
 one round, which met both (+0.048 and +0.056 ns), left 1,463 routing
 violations round the halfband filter in the west of the die and was
 rejected, so the final database is the routed one. Its `clk` skew over the
@@ -76,21 +80,24 @@ ss against the 0.25 ns band and hold +0.103 ns at ff.
 | Setup at ss / hold at ff, extracted before the ECO stage | met | -0.515 / -0.021 ns (d26, missed) | +0.309 / +0.054 ns (d26; +0.312 / +0.054 ns after its SRAM output round, as on r21) |
 | ECO round | routed clean | rejected: 1,463 violations (d26) | no round needed |
 | Skew of `clk` at ss / ff | 0.50 / 0.25 ns | 1.008 / 0.395 ns extracted (d26, missed); 0.684 / 0.337 ns at the tree stage (t7) | 0.570 / 0.213 ns (r21) |
-| Sign-off of the derivative | SIGNOFF PASS | SIGNOFF FAIL (d26): setup -0.5145 ns at ss, 8 of 13,265 endpoints; 6 pins over the slew limit and 16 SRAM outputs over their capacitance limit; no recorded row | not applicable |
+| Sign-off of the derivative | SIGNOFF PASS | SIGNOFF FAIL (d26, d27): setup -0.5145 ns at ss, 8 of 13,265 endpoints; 6 pins over the slew limit and 16 SRAM outputs over their capacitance limit; no recorded row | not applicable |
 | Stage drift, RC correlation of the derivative | measured | not run | as in release 1.4 |
 | Block rebuilt from its sources | r21's results | equal to detailed routing (r22) | not applicable |
 
-Open in release 1.5: the memory of `make signoff`, whose three sign-offs
-side by side on 5 cores each did not fit the machine on d26; the
-derivative's timing and electrical closure, its
+Open in release 1.5: the derivative's timing and electrical closure, its
 `clk` skew (specification section 14.7), the ECO stage's detailed route on
 its congested west end, `make compact-check-views`, its stage drift and RC
 correlation, then a release run of all three configurations from a fresh
-clone and `signoff run --release` on each. The route stage's antenna
+clone and `signoff run --release` on each. With the sign-offs scheduled by
+memory, `make signoff` has run to its end only on d26's layouts (d27), not
+yet from a fresh clone into an empty build folder. The views rules name
+`scripts/pin_table.tcl` as a prerequisite by its date, so a new checkout
+over a kept build folder builds the views of all three configurations
+again (seen on d27). The route stage's antenna
 repair legalizes its diodes without the tie cells' padding, and the ECO
 stage frees such diodes only when it runs a round, so the block's final
 layout keeps one diode beside a spare tie cell (`ANTENNA_2568` beside
-`spare_097_tie2`), with which the block's sign-off passed on d26. `make ci` passed
+`spare_097_tie2`), with which the block's sign-off passed on d26 and d27. `make ci` passed
 in a fresh clone at commit `b11a254` in 36 min (while run d25 shared the
 machine), against about 20 min before the derivative's part was added.
 
@@ -432,8 +439,8 @@ synthesize it, `make eco-gds` maps its gate list onto spares and routes it
 below the held layers, `make eco-views` and `make eco-check-views` build
 and check its views, `make eco-masks` reports the GDS layers that it
 changes, and `make eco-own-checks` runs the project's own checks on it.
-`make signoff` builds the base and the change and runs both sign-off
-configurations side by side. `make eco-mask-faults` shows the mask report
+`make signoff` builds the base and the change and signs off both, beside
+the derivative's sign-off, as many side by side as the memory allows. `make eco-mask-faults` shows the mask report
 failing on a copy of the base's GDS with one cell moved. `make eco-mutants`
 runs the hand mutants of `eco/mute/mutants` through the sign-off command's
 design and bench checks and compares each verdict with the one expected,
