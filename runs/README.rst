@@ -346,6 +346,15 @@ without the SRAMs.
      - as d26
      - as d26
      - not measured
+   * - d28
+     - ec2e06a
+     - make signoff from a fresh clone into an empty folder, stopped in detailed routing; databases to the antenna stage hold d26's content
+     - not reached
+     - not reached
+     - not reached
+     - 0 (global route as d26)
+     - not reached
+     - not measured
 
 Runs r01 to r09 are of the three-generator design, r10 to r13 of the
 two-generator one (``r10_two_generators.rst``, ``r11_signed.rst``,
@@ -357,7 +366,7 @@ of its second clock tree, in ``r16_release.rst``; the trials t29 and t30
 and r18 to r20, the runs of release 1.3, in ``r18_spares.rst``; b14, d21
 to d24, the trials e1 to e11 and the release run r21 of release 1.4 in
 ``r21_mute.rst``; the derivative's trials t1 to t7, the release run r22 and
-the development runs d25 to d27 of release 1.5 in ``r22_compact.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
+the development runs d25 to d28 of release 1.5 in ``r22_compact.rst``; stage lines in ``reports/r10_stages.txt``, ``reports/r11_stages.txt`` and
 ``reports/r13_stages.txt`` and ``reports/r20_stages.txt``, worst paths by
 mode and corner in ``reports/r11_worst_paths.txt``,
 ``reports/r13_worst_paths.txt``, ``reports/r17_worst_paths.txt`` and

@@ -32,7 +32,10 @@ The following was run in this work:
   build folder and signed off, with the ECO stage's legalization mended
   (section 7);
 - the development run d27, ``make signoff`` on d26's layouts with the
-  sign-offs scheduled by memory (section 8).
+  sign-offs scheduled by memory (section 8);
+- the development run d28, ``make signoff`` from a fresh clone of commit
+  ``ec2e06a`` into an empty build folder, stopped during detailed routing
+  (section 9).
 
 2. Floorplan and placement trials
 =================================
@@ -558,3 +561,25 @@ with exit status 2, as its rule gives when a sign-off fails: here the
 derivative's. The block's and the change's figures equal d26's direct
 runs and r21's recorded row; the derivative's equal d26's. d27 wrote no
 record. Lines of its logs are in ``reports/d27_make_signoff.txt``.
+
+9. Development run d28
+======================
+
+Run d28 is ``make signoff`` in a fresh clone of commit ``ec2e06a`` with an
+empty build folder, started at 04:18:50 while d27's derivative was still
+being signed off, with the default threads (4, and 8 and 6 for the block's
+and the derivative's detailed route and ECO). It was stopped during
+detailed routing when this work ended; no ECO stage, view, own check or
+sign-off of d28 ran.
+
+Its stage results were set against d26's (whose layouts d27 signed off)
+with ``scripts/db_content.sh``, which writes each database as DEF and
+routing-guide lines, drops the DEF's date, sorts and compares them (it
+fails on the derivative's global-route database against its antenna
+database, 217,816 of 907,254 lines differing, and stops with exit 2 on a
+missing database). Both syntheses (the block's, and the patched copy's but
+for the source paths in its attributes) and every database from the
+floorplan to the antenna stage of both layouts hold the same content as
+d26's. In bytes, the databases up to the clock tree are equal; the
+block's global-route database and both antenna databases differ in bytes
+only, as r22 found for the block's global-route database (section 4).

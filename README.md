@@ -90,7 +90,9 @@ its congested west end, `make compact-check-views`, its stage drift and RC
 correlation, then a release run of all three configurations from a fresh
 clone and `signoff run --release` on each. With the sign-offs scheduled by
 memory, `make signoff` has run to its end only on d26's layouts (d27), not
-yet from a fresh clone into an empty build folder. The views rules name
+yet from a fresh clone into an empty build folder: run d28 started one at
+commit `ec2e06a` and was stopped in detailed routing, with every database
+up to the antenna stage holding d26's content (run record r22, section 9). The views rules name
 `scripts/pin_table.tcl` as a prerequisite by its date, so a new checkout
 over a kept build folder builds the views of all three configurations
 again (seen on d27). The route stage's antenna
