@@ -348,7 +348,7 @@ without the SRAMs.
      - not measured
    * - d28
      - ec2e06a
-     - make signoff from a fresh clone into an empty folder, stopped in detailed routing; databases to the antenna stage hold d26's content
+     - make signoff from a fresh clone into an empty folder, stopped in the derivative's detailed routing; databases to the antenna stage hold d26's content, the block's final database equals d26's
      - not reached
      - not reached
      - not reached

@@ -34,8 +34,8 @@ The following was run in this work:
 - the development run d27, ``make signoff`` on d26's layouts with the
   sign-offs scheduled by memory (section 8);
 - the development run d28, ``make signoff`` from a fresh clone of commit
-  ``ec2e06a`` into an empty build folder, stopped during detailed routing
-  (section 9).
+  ``ec2e06a`` into an empty build folder, stopped during the derivative's
+  detailed routing (section 9).
 
 2. Floorplan and placement trials
 =================================
@@ -568,9 +568,12 @@ record. Lines of its logs are in ``reports/d27_make_signoff.txt``.
 Run d28 is ``make signoff`` in a fresh clone of commit ``ec2e06a`` with an
 empty build folder, started at 04:18:50 while d27's derivative was still
 being signed off, with the default threads (4, and 8 and 6 for the block's
-and the derivative's detailed route and ECO). It was stopped during
-detailed routing when this work ended; no ECO stage, view, own check or
-sign-off of d28 ran.
+and the derivative's detailed route and ECO). The block's detailed route
+ended at 06:41:56 (0 violations, setup +0.338 ns at ss and hold +0.101 ns
+at ff by the stage's estimate) and its ECO stage at 06:59:13 (extracted
++0.309 ns and +0.054 ns, no electrical miss and one SRAM output pin,
+as on d26). The run was stopped during the derivative's detailed route
+when this work ended; no view, own check, change or sign-off of d28 ran.
 
 Its stage results were set against d26's (whose layouts d27 signed off)
 with ``scripts/db_content.sh``, which writes each database as DEF and
@@ -582,4 +585,8 @@ for the source paths in its attributes) and every database from the
 floorplan to the antenna stage of both layouts hold the same content as
 d26's. In bytes, the databases up to the clock tree are equal; the
 block's global-route database and both antenna databases differ in bytes
-only, as r22 found for the block's global-route database (section 4).
+only, as r22 found for the block's global-route database (section 4). The
+block's routed database and its final database equal d26's byte for byte,
+and its final GDS is the same layout by ``strmcmp`` (the files differ in
+bytes). The block's final layout of a fresh clone at ``ec2e06a`` is
+therefore the layout that d27 signed off with SIGNOFF PASS.

@@ -91,8 +91,10 @@ correlation, then a release run of all three configurations from a fresh
 clone and `signoff run --release` on each. With the sign-offs scheduled by
 memory, `make signoff` has run to its end only on d26's layouts (d27), not
 yet from a fresh clone into an empty build folder: run d28 started one at
-commit `ec2e06a` and was stopped in detailed routing, with every database
-up to the antenna stage holding d26's content (run record r22, section 9). The views rules name
+commit `ec2e06a` and was stopped in the derivative's detailed routing. Its
+databases up to the antenna stage hold d26's content, and the block's final
+database equals d26's byte for byte, so the block's final layout from a
+fresh clone is the one that d27 signed off (run record r22, section 9). The views rules name
 `scripts/pin_table.tcl` as a prerequisite by its date, so a new checkout
 over a kept build folder builds the views of all three configurations
 again (seen on d27). The route stage's antenna
